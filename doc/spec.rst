@@ -1,0 +1,418 @@
+Arundo-PKX specification
+========================
+
+Arundo-PKX finds the laser line in each column of a 2,048-column sensor.
+Pixels arrive 32 per cycle at 1.0 GHz, one row every 64 cycles. For every
+column we fit a parabola to the log intensity of a window of ``WINDOW_ROWS``
+rows, keep the strongest peak of the profile and send the 2,048 results on a
+256-bit AXI4-Stream after the profile ends. The block is built in ASAP7 and
+closed at the SS corner (0.63 V, 100 C).
+
+The design has two levels. ``pkx_top`` holds the pixel feeder, the line
+buffers, the state memories, the spine registers that feed the tiles, the
+result packer and the AXI4-Lite registers. ``pkx_tile`` is a logic-only tile
+of four lanes, hardened once and placed eight times. Ports and registers are
+given in the interface notes; this document gives the function, the
+structure and the budgets.
+
+Terms
+-----
+
+W
+   ``WINDOW_ROWS``, the window length in rows, odd, 5 to 9 (7 is built).
+h
+   ``(W-1)/2``, the rows on each side of the window's center row.
+group
+   One 32-column slice of a row, carried by one beat. Group ``g`` holds
+   columns ``32g`` to ``32g+31``.
+profile
+   The rows from a beat with ``pix_sop`` to the beat with ``pix_eop``, at
+   most 1,024 rows of 64 beats each.
+center row
+   The row at the middle of a window. A profile of ``R`` rows has center
+   rows ``h`` to ``R-1-h``, and a profile shorter than W rows has none.
+
+Function
+--------
+
+Log2 code
+~~~~~~~~~
+
+Each 10-bit pixel ``p`` becomes an 8-bit code. For ``p = 0`` the code is 0.
+Otherwise, with ``e`` the position of the leading one (0 to 9), the upper
+four bits are ``e`` and the lower four bits are the four bits below the
+leading one, zero-padded on the right where fewer than four exist:
+
+* ``e >= 4``: ``code = 16e + ((p >> (e-4)) & 15)``
+* ``e < 4``: ``code = 16e + ((p << (4-e)) & 15)``
+
+Pixels 0 and 1 both give code 0. The largest code is ``0x9F`` (159), for
+pixels 992 to 1023.
+
+Window and moments
+~~~~~~~~~~~~~~~~~~
+
+A window holds, for one column, the codes ``y(k)`` of rows ``c+k`` with
+``k = -h .. h`` around center row ``c``. The constants and sums are
+
+====================  ============================  ====  ====  =====
+name                  definition                    W=5   W=7   W=9
+====================  ============================  ====  ====  =====
+``K2``                sum of k^2                    10    28    60
+``K4``                sum of k^4                    34    196   708
+``DET``               ``W*K4 - K2^2``               70    588   2772
+``C1Q``               ``round(16*DET/(2*K2))``      56    168   370
+``KU``                ``round(2^24/DET)``           239675 28533 6052
+``KV``                ``round(2^16/(2*K2))``        3277  1170  546
+====================  ============================  ====  ====  =====
+
+Rounding here is half up. From the window we form
+
+* ``S0 = sum y(k)``, ``S1 = sum k*y(k)``, ``S2 = sum k^2*y(k)``
+* ``LEFT = sum of y(k) for k < 0``, ``RIGHT = sum of y(k) for k > 0``
+* ``D = K2*S0 - W*S2`` and ``U = K4*S0 - K2*S2``
+
+The least-squares parabola ``y = a + b*k + c*k^2`` has ``b = S1/K2``,
+``c = -D/DET`` and ``a = U/DET``. D is positive for a maximum. D lies within plus or minus 11,130 at W = 7
+and 33,390 at W = 9, so the D of a candidate is below 2^16 at every W.
+
+Candidate test
+~~~~~~~~~~~~~~
+
+A window is a candidate when all of the following hold. Otherwise it
+leaves the stored survivor unchanged.
+
+#. Local maximum: ``y(0) > THRESHOLD``, ``y(0) >= y(-1)`` and
+   ``y(0) >= y(1)``. Equal neighbours pass, so a line midway between two
+   rows or a saturated line is kept; the survivor rule then picks one row.
+#. ``D > 0``.
+#. The offset lies within one row: ``-256 <= DELTA8 <= 256``.
+#. ``WIDTH_MIN <= WIDTH <= WIDTH_MAX``.
+#. ``abs(LEFT - RIGHT) <= ASYM_MAX``.
+
+``THRESHOLD``, ``WIDTH_MIN``, ``WIDTH_MAX`` and ``ASYM_MAX`` are the four
+bytes of the LIMITS register (interface notes).
+
+Reciprocal
+~~~~~~~~~~
+
+For ``1 <= D < 2^16``, with ``E`` the position of the leading one of D:
+
+#. Normalise: ``M = D << (15 - E)``, so that ``2^15 <= M < 2^16``.
+#. Seed: ``I = (M >> 9) & 63`` and
+   ``T = floor((2^18 + 129 + 2I) / (2*(129 + 2I)))``, that is
+   ``round(2^17/(129 + 2I))``, from 1,016 down to 514.
+#. One Newton-Raphson step: ``P = M*T``, ``ERR = 2^26 - P`` and
+   ``RM = (T*ERR) >> 20``.
+
+Then ``1/D`` is ``RM * 2^-(15+E)``. Over every D, RM lies between 16,384
+and 32,766 and its relative error is below 1e-4.
+
+Offset, amplitude and width
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All shifts of signed values are arithmetic, that is, they round toward
+minus infinity.
+
+* Offset in 1/256 row: ``DELTA8 = (C1Q * S1 * RM) >> (11 + E)``. This is
+  ``16 * b/(2c)`` scaled, the vertex of the parabola relative to the center
+  row, positive toward later rows.
+* Amplitude with 8 fraction bits:
+  ``AFX = (U*KU + S1*DELTA8*KV) >> 16``, the parabola's value at its
+  vertex, ``a + b*delta/2``. The result amplitude is
+  ``AMP = min(255, max(1, (AFX + 128) >> 8))``, in code units.
+* Width, the full width of the parabola at 16 code units (one octave, half
+  the intensity) below its vertex, in 1/16 row:
+  ``WIDTH16 = TW[E & 1][RM >> 9] >> (E >> 1)`` with
+  ``TW[p][j] = isqrt((128*DET*(2j + 1)) >> p)``, the table of
+  ``128*sqrt(DET/D)``. ``WIDTH = min(255, WIDTH16)``, so the widest
+  reported line is 15.94 rows.
+* Position in unsigned 10.6 rows, rounded half up:
+  ``POSITION = 64*c + ((DELTA8 + 2) >> 2)``.
+
+Every value that the inputs can reach has a result:
+
+* D of zero or below gives no candidate, so flat and hollow windows never
+  reach the reciprocal.
+* An offset beyond one row gives no candidate.
+* The center row is at least h and at most ``1023 - h``, so with the
+  offset within one row ``POSITION`` lies between 64 and
+  ``64*(1024 - h)``. It never wraps and never needs saturation.
+* An amplitude below 1 is raised to 1 and one above 255 is held at 255.
+* A width above 255 (15.94 rows) is held at 255. The smallest width that
+  any window gives is 29 (1.8 rows) at W = 7.
+
+The result word is ``{POSITION[15:0], AMP[7:0], WIDTH[7:0]}``. AMP is at
+least 1, so a survivor never encodes as the all-zero word, which means "no
+survivor".
+
+Survivor rule
+~~~~~~~~~~~~~
+
+Each column keeps one result word a profile. For the windows of the
+profile's first center row the stored word is taken as zero. A candidate
+replaces the stored word when its AMP is strictly greater than the stored
+AMP, so the earlier row wins a tie, and any candidate replaces an empty
+word. The word is written back for every window, changed or not.
+
+Profile protocol
+~~~~~~~~~~~~~~~~
+
+A profile starts with ``pix_sop`` and ``pix_sor`` on its first beat and ends
+with ``pix_eop`` on the last beat of its last row. Every row has exactly 64
+beats, with ``pix_sor`` on the first. The profile is errored when any of
+these happen, and each event counts once in the ERRORS counter and sets
+``STATUS.PROTOCOL``:
+
+* a beat with ``pix_sor`` before beat 64 of a row (short row), or a 65th
+  beat without ``pix_sor`` (long row, the beat is dropped);
+* a first beat of a profile without ``pix_sor``;
+* ``pix_eop`` on a beat other than the 64th of its row;
+* a 1,025th row (its beats are dropped up to ``pix_eop``);
+* ``pix_sop`` inside an open profile, which ends that profile as errored
+  and starts the next one with the same beat.
+
+Beats outside an open profile are dropped. After ``pix_eop`` such a beat is
+an error; after a core reset the input is ignored silently up to the next
+``pix_sop``, so that a reset released in mid-profile never makes a later row
+row 0. An errored profile still produces its packet when a descriptor is
+free. Every beat of that packet carries ``m_axis_tuser``, and its data is
+not specified.
+
+Each profile carries a tag bit that toggles at every ``pix_sop``. The tag
+travels with every window and comes back with every state write.
+
+Result packet
+~~~~~~~~~~~~~
+
+After a profile ends, the drain sends one packet of 256 beats of 256 bits.
+Beat ``b`` carries columns ``8b`` to ``8b+7``, column ``8b+i`` in
+``tdata[32i+31:32i]``, and ``tlast`` is set on beat 255. A group that no
+window of the profile wrote (a profile shorter than W rows, or rows cut
+short) reads as zeros.
+
+* With ``m_axis_tready`` held high the packet takes exactly 256 cycles from
+  its first beat to its last.
+* The lanes own the state read port, and the drain reads in the cycles that
+  the lanes leave free. A drain read of group ``g`` is valid only before the
+  next profile's first write to ``g``. A beat whose read comes too late is
+  sent as zeros with ``m_axis_tuser`` set, and ``STATUS.OVERRUN`` is set and
+  OVERRUNS counts the packet once. At W = 7 the drain tolerates about 190
+  cycles of ``m_axis_tready`` low over a packet when the next profile
+  follows with no gap.
+* At most one packet is pending. A profile that ends while the previous
+  packet's descriptor is still held gets no packet; ``STATUS.DROP`` is set
+  and DROPS counts it.
+* A core reset ends a packet without ``tlast``. The stream's consumer shares
+  ``rst_n``.
+
+Limits
+~~~~~~
+
+LIMITS is written on ``s_axil_aclk``. The core copies all 32 bits into its
+shadow register when the first window of a profile's first center row
+enters the spine. The copy holds for every window of the profile, including
+the last center row's, which is still in the lanes when the next profile
+starts. Since all four limits are in one register, the copy is always a set
+that software wrote.
+
+Structure
+---------
+
+Data flow
+~~~~~~~~~
+
+#. Feeder (top, west). The pixel port is registered, each pixel becomes a
+   log2 code, and the row counter, the beat counter and the protocol checks
+   decide which beats enter the line buffers.
+#. Line buffers (top, spine center line). W single-port
+   ``fakeram7_64x256`` macros, one word per group. In each accepted beat the
+   buffer of row ``r mod W`` is written with the new codes and the other
+   ``W-1`` are read at the same group. Read data is registered next to each
+   macro.
+#. Window (top, spine). For each tile the spine puts the rows in age order
+   with a W:1 rotation multiplexer per row slice, adds the current row and
+   registers the window next to the tile's pins.
+#. Lanes (tile). Tile ``t`` owns columns ``4t`` to ``4t+3`` of every group,
+   one lane a column.
+#. State (top, spine). Tile ``t`` has two 1R1W ``fakeregfile_64x64`` macros
+   in the spine, macro 0 for lanes 0 and 1 and macro 1 for lanes 2 and 3.
+#. Drain (top, east). After the profile ends the drain reads every state
+   word, and the packer sends the packet.
+
+Lane pipeline
+~~~~~~~~~~~~~
+
+A lane is a fixed-latency pipeline with a valid bit and no stall.
+
+=====================  ==================================================  ======
+stage group            work                                                cycles
+=====================  ==================================================  ======
+input                  tile input register, local-maximum test             1
+moments                S0, S1, S2, LEFT, RIGHT, D, U                       2
+reciprocal             leading-one, normalise, seed, Newton-Raphson        5
+multiplier 1           ``C1Q*S1*RM``, shift by E, offset limit             3
+multiplier 2           ``S1*DELTA8``, amplitude sum and rounding           3
+width and limits       width table, width and asymmetry limits, position   2
+survivor               compare with the stored word, write request         1
+=====================  ==================================================  ======
+
+The numbers are the plan. The built latencies are in the RTL package and
+the interface notes.
+
+State timing
+~~~~~~~~~~~~
+
+The tile issues a state read for a window's group four cycles before that
+window reaches its survivor stage. The request is registered in the tile and
+in the spine, the macro reads, and the data is registered in the spine and
+at the tile input, so the data reaches the survivor stage four cycles after
+the request. The write request leaves the tile in the cycle after the
+compare and lands in the macro two cycles later. A group's read to its
+write-back therefore takes about seven cycles, well under the 60-cycle
+bound, and a group is accessed once a row, 64 beats apart at the fastest.
+The design never reads a state word in the cycle that the same word is
+written.
+
+Windows of the first center row issue no state read, so the lanes first use
+the read port at the profile's second center row. The top keeps a 64-bit
+record of the groups written for each tag. When a profile ends, the drain
+reserves its descriptor and the profile's error flag. It copies the tag's
+record into the descriptor only once the profile's last write has landed,
+and then clears the record. A profile of exactly W rows writes every group
+once, in its last 64 beats, and its packet still carries every group.
+
+Clocks and resets
+-----------------
+
+``clk`` (1,000 ps) and ``s_axil_aclk`` (2,000 ps) come from one source with
+rising edges aligned. Every transfer between them is a timed synchronous
+path, and the pair is listed as related in the sign-off configuration.
+
+* Status crosses as sticky levels. A write-one-to-clear is held for one
+  ``s_axil_aclk`` cycle, edge-detected in the core domain and applied once.
+  A new event in the same cycle wins over the clear.
+* LIMITS crosses by the shadow copy above.
+* The counters are read across directly.
+
+Both resets are synchronous and active low. Only control registers are
+reset. Datapath registers are qualified by reset valid bits, and memory
+contents are never used before they are written in the current profile.
+
+===================  ====================================================
+reset                effect
+===================  ====================================================
+``rst_n`` alone      Pixels are dropped and ``m_axis_tvalid`` is low. The
+                     feeder, the spine, the tiles, the state records, the
+                     drain, STATUS and the counters return to reset. A
+                     packet in flight ends without ``tlast``. After release
+                     the input is ignored up to the next ``pix_sop``.
+                     LIMITS and the AXI4-Lite port are untouched.
+``s_axil_aresetn``   ``s_axil_awready``, ``wready``, ``arready``,
+alone                ``bvalid`` and ``rvalid`` are low, and LIMITS returns
+                     to its reset value. A pending write-one-to-clear is
+                     dropped. The core keeps the shadow copy of the running
+                     profile, and the next profile copies the reset value.
+both                 Both of the above.
+===================  ====================================================
+
+The minimum length is 16 ``clk`` cycles for ``rst_n`` and 4
+``s_axil_aclk`` cycles for ``s_axil_aresetn``. Each reset enters through a
+register, and the tiles' reset passes two more registers in the spine and
+the tile, so the deepest control register is in reset from the third edge
+of the pulse. Sixteen cycles leave that register more than ten edges in
+reset, enough to clear every valid bit and the drain's handshake.
+
+Each port accepts a transfer in the first cycle after its reset is sampled
+high. The port-facing valid registers take the port reset directly, and
+every deeper register is released no later than the first accepted beat
+reaches it.
+
+Clock gating and scan
+---------------------
+
+Clock gates are instantiated through one wrapper around the ASAP7 ICG cell.
+Its test enable is ``scan_en``, and it enables the clock while its domain's
+reset is asserted, so that every gated register sees the reset. We gate each
+lane's pipeline, the line-buffer read and window registers, the drain and
+packer, and the AXI4-Lite register file.
+
+The SRAMs sit behind wrappers. Our own behavioural models of
+``fakeram7_64x256`` and of the 1R1W ``fakeregfile_64x64`` have the LEF's
+pin names. A read of the address that is written in the same cycle returns
+X in the model and is never used by the design.
+
+Full scan uses our own replacement and stitching scripts, since the flow's
+``scan_replace`` fails on ASAP7. Chains hold at most 700 flops, stay in one
+clock domain and are stitched by location after global placement. The
+tile has 8 chains and the top 14 of its own, so ``scan_in`` and
+``scan_out`` of the top have 78 bits.
+
+Floorplan
+---------
+
+Tile
+~~~~
+
+The tile is a 2:1 rectangle at 58% utilization with all pins on the south
+long edge, on M5 (M3 where the pitch needs it), and the clock pin at the
+middle of that edge. The four lanes are vertical strips. Data enters at the
+pin edge, moves north through the moments, reciprocal and multipliers, and
+comes back to the survivor stage beside the pins. Each lane's moment,
+reciprocal and multiplier registers are placed in bit-ordered horizontal
+slices inside the lane's strip before global placement. Routing uses M1 to
+M6. The grid uses M1 rails and M2, with straps on M5 and M6, and the supply
+pins are on M6.
+
+Top
+~~~
+
+=============  ==================================================  =========================
+region         contents                                            size (estimate)
+=============  ==================================================  =========================
+north row      tiles 0, 2, 4, 6 from west to east, pins south      4 tiles, 10 um channels
+spine          line buffers, state macros, spine registers,        about 110 um high
+               AXI4-Lite block
+south row      tiles 1, 3, 5, 7, mirrored about x, pins north      as the north row
+west strip     pixel input registers, log2 feeder, row control     about 30 um wide
+east strip     result packer, output registers                     about 30 um wide
+=============  ==================================================  =========================
+
+Tiles ``2j`` and ``2j+1`` face each other across spine column ``j``, which
+serves columns ``8j`` to ``8j+7`` of every group. Each spine column holds
+the four state macros of its two tiles next to their pins and one or two
+line buffers on the spine's center line (2, 2, 2 and 1 at W = 7). Line
+buffers and state macros take separate x ranges within a column, so that no
+vertical cut crosses more than one macro's M4 blockage. Macros are not
+rotated by 90 degrees.
+
+Pins: ``pix_*`` west, ``m_axis_*`` east, ``s_axil_*``, both clocks and both
+resets north at the center channel, ``scan_*`` south. Signals use M1 to M7
+and power M8 and M9.
+
+Timing budgets
+--------------
+
+Every register-to-register path is one cycle; there are no multicycle or
+false paths inside a clock. Uncertainty is 30 ps for setup and 8 ps for
+hold, with 5% derates early and late, and 10% on the fakeram macros, which
+have only a typical view. Setup is closed at SS and hold at SS and FF.
+
+Insertion delay is at most 595 ps from the top clock pin to any flop or
+macro, tile flops included, with at most 100 ps of skew. We plan about
+500 ps: 200 ps inside the tile with at most 25 ps of spread, 300 ps from the
+top pin to the tile clock pins, and the top's own flops and macros within
+35 ps of the tiles' mean. That gives at most about 535 ps, 560 ps with the
+5% late derate, and 70 ps of skew.
+
+Port budgets count from the mean clock arrival: pixels 450 ps input delay,
+results 500 ps output delay (``m_axis_tready`` 500 ps input delay),
+AXI4-Lite 1,100 ps in and out on ``s_axil_aclk``. In shift mode every port
+has 4 ns in and out.
+
+Power
+-----
+
+Static IR drop is within 3% per rail, 0.5% inside the tile and 2.5% at the
+top. Each 64x256 macro counts 3.0 mW and each 64x64 macro 1.2 mW. The
+activity comes from the testbench's sustained run at full pixel rate.
