@@ -416,3 +416,8 @@ Power
 Static IR drop is within 3% per rail, 0.5% inside the tile and 2.5% at the
 top. Each 64x256 macro counts 3.0 mW and each 64x64 macro 1.2 mW. The
 activity comes from the testbench's sustained run at full pixel rate.
+
+The tiles hold most of the cells, so the top's IR-drop run applies each
+tile's own power from that workload at the tile's M6 supply pins, and the
+run is not valid when any tile draws no current. The M8 and M9 straps are
+sized from that map, with the pitch tightened over the line-buffer columns.
