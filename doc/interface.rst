@@ -137,10 +137,10 @@ Where requests meet
 case                                 outcome
 ===================================  ==========================================
 drain and lanes on a state read      The lanes always win. The drain reads in
-port                                 the cycles left free, and a beat that
-                                     misses the next profile's first write of
-                                     its group is sent as zeros with
-                                     ``tuser``.
+port                                 the cycles left free, and a beat whose
+                                     read loses to a lane read or comes after
+                                     any later profile's first write of its
+                                     group is sent as zeros with ``tuser``.
 LIMITS write and a profile's first   The profile uses the whole old or the
 center row                           whole new value, never a mix. A write
                                      whose ``bvalid`` rises before beat 0 of

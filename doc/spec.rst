@@ -165,12 +165,15 @@ these happen, and each event counts once in the ERRORS counter and sets
 ``STATUS.PROTOCOL``:
 
 * a beat with ``pix_sor`` before beat 64 of a row (short row), or a 65th
-  beat without ``pix_sor`` (long row, the beat is dropped);
+  beat without ``pix_sor`` (long row). A long row counts once, and its
+  beats are dropped up to the next ``pix_sor``;
 * a first beat of a profile without ``pix_sor``;
 * ``pix_eop`` on a beat other than the 64th of its row;
 * a 1,025th row (its beats are dropped up to ``pix_eop``);
 * ``pix_sop`` inside an open profile, which ends that profile as errored
-  and starts the next one with the same beat.
+  and starts the next one with the same beat. When that beat also carries
+  ``pix_eop``, it ends both profiles in order, and ERRORS can rise by more
+  than one on one beat.
 
 Beats outside an open profile are dropped. After ``pix_eop`` such a beat is
 an error; after a core reset the input is ignored silently up to the next
@@ -195,7 +198,7 @@ short) reads as zeros.
   its first beat to its last.
 * The lanes own the state read port, and the drain reads in the cycles that
   the lanes leave free. A drain read of group ``g`` is valid only before the
-  next profile's first write to ``g``. A beat whose read comes too late is
+  first write to ``g`` by any later profile, dropped ones included. A beat whose read comes too late is
   sent as zeros with ``m_axis_tuser`` set, and ``STATUS.OVERRUN`` is set and
   OVERRUNS counts the packet once. At W = 7 the drain tolerates about 190
   cycles of ``m_axis_tready`` low over a packet when the next profile
