@@ -19,3 +19,21 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched on the placed database"
+
+# Spine register next to every tile pin: 35 ps clock offset, 60 ps clock to
+# output and 25 ps of buffer and wire, rounded up to 150 ps each way.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.15]
+output_ns = [0.0, 0.15]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

@@ -27,7 +27,7 @@ model = ["rtl/sim/fakeregfile_64x64.sv"]
 name = "pkx_tile"
 lef = "build/pkx_tile/pkx_tile.lef"
 gds = "build/pkx_tile/6_final.gds"
-lib = { slow = "build/pkx_tile/pkx_tile_ss.lib", typical = "build/pkx_tile/pkx_tile_tt.lib", fast = "build/pkx_tile/pkx_tile_ff.lib" }
+lib = { slow = "build/pkx_tile/pkx_tile_SS.lib", typical = "build/pkx_tile/pkx_tile_TT.lib", fast = "build/pkx_tile/pkx_tile_FF.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }

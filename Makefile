@@ -1,0 +1,147 @@
+SHELL := bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+BUILD ?= build
+LIB_DIR := $(BUILD)/lib
+NUM_THREADS ?= 8
+SIGNOFF_MODE ?= func
+OPENROAD := openroad -no_init -no_splash -exit -threads $(NUM_THREADS)
+YOSYS := yosys
+export PLATFORM_DIR LIB_DIR NUM_THREADS SIGNOFF_MODE
+
+.PHONY: all libs FORCE
+all: tile-place
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the files behind it change, so that a
+# touched or checked-out file with the same content restarts nothing.
+define content_stamp
+$(1): FORCE
+	@mkdir -p $$(@D)
+	@md5sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+# Runs one OpenROAD stage of a block and appends its wall time.
+# Arguments: block, block folder, stage name, script, more environment.
+define openroad_stage
+	@mkdir -p $(2)/logs $(2)/reports
+	@start=$$(date +%s); \
+	BLOCK=$(1) BLOCK_DIR=$(2) $(5) $(OPENROAD) $(4) > $(2)/logs/$(3).log 2>&1 \
+	  || { tail -n 30 $(2)/logs/$(3).log; echo "$(3) failed, see $(2)/logs/$(3).log"; exit 1; }; \
+	echo "$(3) $$(( $$(date +%s) - start ))" >> $(2)/reports/stage_seconds.txt; \
+	if [ -f $(2)/reports/$(3).rpt ]; then tr '\n' ' ' < $(2)/reports/$(3).rpt; echo; fi
+endef
+
+# LIBRARIES
+# The kit's Liberty files are unpacked once for Yosys and ABC.
+LIB_VTS := LVT RVT SLVT
+LIB_CORNERS := SS FF TT
+LIB_NAMES := $(foreach vt,$(LIB_VTS),$(foreach corner,$(LIB_CORNERS),\
+  asap7sc7p5t_AO_$(vt)_$(corner)_nldm_211120 \
+  asap7sc7p5t_OA_$(vt)_$(corner)_nldm_211120 \
+  asap7sc7p5t_SIMPLE_$(vt)_$(corner)_nldm_211120 \
+  asap7sc7p5t_INVBUF_$(vt)_$(corner)_nldm_220122 \
+  asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123))
+LIBS := $(addprefix $(LIB_DIR)/,$(addsuffix .lib,$(LIB_NAMES)))
+
+libs: $(LIBS)
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib.gz
+	@mkdir -p $(@D)
+	zcat $< > $@
+
+$(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	cp $< $@
+
+# TILE
+TILE := pkx_tile
+TILE_DIR := $(BUILD)/$(TILE)
+FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
+TILE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(TILE).json"))["files"]))' 2>/dev/null)
+
+$(eval $(call content_stamp,$(TILE_DIR)/stamps/rtl.md5,$(TILE_RTL)))
+$(eval $(call content_stamp,$(TILE_DIR)/stamps/synth.md5,flow/synth/synth.tcl))
+$(eval $(call content_stamp,$(TILE_DIR)/stamps/floorplan.md5,flow/lib/platform.tcl flow/lib/stage.tcl flow/scan/scan_replace.tcl flow/pkx_tile/setup.tcl flow/pkx_tile/floorplan.tcl constraints/$(TILE).sdc))
+$(eval $(call content_stamp,$(TILE_DIR)/stamps/pdn.md5,flow/pkx_tile/pdn.tcl))
+$(eval $(call content_stamp,$(TILE_DIR)/stamps/global_place.md5,flow/pkx_tile/slices.tcl flow/pkx_tile/global_place.tcl))
+$(eval $(call content_stamp,$(TILE_DIR)/stamps/repair.md5,flow/pkx_tile/repair.tcl))
+$(eval $(call content_stamp,$(TILE_DIR)/stamps/detail_place.md5,flow/lib/slice_check.tcl flow/pkx_tile/detail_place.tcl))
+
+.PHONY: tile-synth tile-floorplan tile-pdn tile-global-place tile-place
+tile-synth: $(TILE_DIR)/1_synth.v
+tile-floorplan: $(TILE_DIR)/2_floorplan.odb
+tile-pdn: $(TILE_DIR)/2_pdn.odb
+tile-global-place: $(TILE_DIR)/3_1_gplace.odb
+tile-place: $(TILE_DIR)/3_place.odb
+
+$(TILE_DIR)/1_synth.v: $(TILE_DIR)/stamps/rtl.md5 $(TILE_DIR)/stamps/synth.md5 | $(LIBS)
+	@test -n "$(TILE_RTL)" || { echo "no RTL file list for $(TILE) (designs/$(TILE).json)"; exit 1; }
+	@mkdir -p $(TILE_DIR)/logs $(TILE_DIR)/reports
+	@start=$$(date +%s); \
+	DESIGN=$(TILE) RTL_FILES="$(TILE_RTL)" SYNTH_NETLIST=$@ REPORT_DIR=$(TILE_DIR)/reports CLOCK_PERIOD_PS=1000 \
+	  $(YOSYS) -c flow/synth/synth.tcl > $(TILE_DIR)/logs/1_synth.log 2>&1 \
+	  || { tail -n 30 $(TILE_DIR)/logs/1_synth.log; exit 1; }; \
+	echo "1_synth $$(( $$(date +%s) - start ))" >> $(TILE_DIR)/reports/stage_seconds.txt
+	@cat $(TILE_DIR)/reports/synth_cells.txt
+
+$(TILE_DIR)/2_floorplan.odb: $(TILE_DIR)/1_synth.v $(TILE_DIR)/stamps/floorplan.md5
+	$(call openroad_stage,$(TILE),$(TILE_DIR),2_floorplan,flow/pkx_tile/floorplan.tcl)
+
+$(TILE_DIR)/2_pdn.odb: $(TILE_DIR)/2_floorplan.odb $(TILE_DIR)/stamps/pdn.md5
+	$(call openroad_stage,$(TILE),$(TILE_DIR),2_pdn,flow/pkx_tile/pdn.tcl)
+
+$(TILE_DIR)/3_1_gplace.odb: $(TILE_DIR)/2_pdn.odb $(TILE_DIR)/stamps/global_place.md5
+	$(call openroad_stage,$(TILE),$(TILE_DIR),3_1_gplace,flow/pkx_tile/global_place.tcl)
+
+$(TILE_DIR)/3_2_repair.odb: $(TILE_DIR)/3_1_gplace.odb $(TILE_DIR)/stamps/repair.md5
+	$(call openroad_stage,$(TILE),$(TILE_DIR),3_2_repair,flow/pkx_tile/repair.tcl)
+
+$(TILE_DIR)/3_place.odb: $(TILE_DIR)/3_2_repair.odb $(TILE_DIR)/stamps/detail_place.md5
+	$(call openroad_stage,$(TILE),$(TILE_DIR),3_place,flow/pkx_tile/detail_place.tcl)
+
+# TILE VIEWS
+# One session a corner, because with several corners loaded every timing
+# model gets the slow corner's clock to output.
+VIEW_CORNERS := SS FF TT
+TILE_VIEWS := $(TILE_DIR)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(TILE_DIR)/$(TILE)_$(corner).lib)
+
+.PHONY: tile-abstract
+tile-abstract: $(TILE_VIEWS)
+
+$(TILE_DIR)/$(TILE)_%.lib: $(TILE_DIR)/3_place.odb flow/lib/write_views.tcl constraints/$(TILE).sdc
+	$(call openroad_stage,$(TILE),$(TILE_DIR),4_views_$*,flow/lib/write_views.tcl,VIEW_STAGE=3_place VIEW_CORNER=$* VIEW_SDC=constraints/$(TILE).sdc)
+
+$(TILE_DIR)/$(TILE).lef: $(TILE_DIR)/$(TILE)_SS.lib
+
+# FLOORPLAN CHECK
+CHECK_FLOORPLAN = $(OPENROAD) flow/check_floorplan.tcl
+
+.PHONY: tile-check-floorplan check-floorplan-fails
+tile-check-floorplan: $(TILE_DIR)/3_place.odb
+	CHECK_DB=$< CHECK_SETTINGS=flow/$(TILE)/setup.tcl CHECK_TARGETS=flow/$(TILE)/targets.tcl \
+	  CHECK_SLICES=$(TILE_DIR)/slices.tsv $(CHECK_FLOORPLAN) 2>&1 | tee $(TILE_DIR)/reports/check_floorplan.txt | grep -E '^(PASS|FAIL|NOTE|checked)'
+
+# The check must reject a copy of the tile's settings whose pins are on the
+# north edge.
+check-floorplan-fails: $(TILE_DIR)/3_place.odb
+	@if CHECK_DB=$< CHECK_SETTINGS=tests/cases/pkx_tile_setup_north_pins.tcl CHECK_TARGETS=flow/$(TILE)/targets.tcl \
+	  $(CHECK_FLOORPLAN) > $(TILE_DIR)/reports/check_floorplan_bad.txt 2>&1; then \
+	  echo "check_floorplan passed settings with north pins"; exit 1; fi
+	@grep -q '^FAIL setting pin_sides' $(TILE_DIR)/reports/check_floorplan_bad.txt \
+	  || { echo "check_floorplan failed, but not on the pin side"; cat $(TILE_DIR)/reports/check_floorplan_bad.txt; exit 1; }
+	@echo "check_floorplan rejects north pins as expected"
+
+# CI
+.PHONY: ci-tile-place
+ci-tile-place:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory tile-place tile-check-floorplan check-floorplan-fails; \
+	echo "ci-tile-place took $$(( $$(date +%s) - start )) s"
+
+-include flow/pkx_top/rules.mk
