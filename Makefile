@@ -145,3 +145,31 @@ ci-tile-place:
 	echo "ci-tile-place took $$(( $$(date +%s) - start )) s"
 
 -include flow/pkx_top/rules.mk
+
+# CI
+# Every landing: the lock, the design description and the bench at both
+# levels, the tile through placement with its floorplan check, and the
+# early sign-off of each level's constraints.
+SIGNOFF := signoff run
+CI_DIR := $(BUILD)/ci
+CI_CHECKS ?= lock,design,bench
+
+.PHONY: ci ci-bench ci-early
+ci: ci-bench ci-tile-place ci-early
+
+ci-bench:
+	$(SIGNOFF) signoff/pkx_tile.toml --only $(CI_CHECKS) -j 4 --out $(CI_DIR)/pkx_tile-bench
+	$(SIGNOFF) signoff/pkx_top.toml --only $(CI_CHECKS) -j 4 --out $(CI_DIR)/pkx_top-bench
+
+ci-early: $(TILE_DIR)/3_place.odb top-synth
+	$(SIGNOFF) signoff/pkx_tile.toml --early $(TILE_DIR)/3_place.odb -j 4 --out $(CI_DIR)/pkx_tile-early
+	$(SIGNOFF) signoff/pkx_top.toml --early $(BUILD)/pkx_top/1_synth.v -j 4 --out $(CI_DIR)/pkx_top-early
+
+# PICTURES
+# Layout pictures for the run records; runs/ keeps the committed copies.
+.PHONY: tile-picture
+tile-picture: $(TILE_DIR)/3_place.png
+
+$(TILE_DIR)/3_place.png: $(TILE_DIR)/3_place.odb flow/lib/picture.tcl flow/lib/picture_view.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_UM_PER_PIXEL=0.1 \
+	  $(OPENROAD) flow/lib/picture.tcl > $(TILE_DIR)/logs/picture.log 2>&1

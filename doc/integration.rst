@@ -41,19 +41,20 @@ Port budgets
 
 The budgets count from the mean clock arrival at the block's registers.
 
-================  ==============  ======================================
-ports             budget          note
-================  ==============  ======================================
-``pix_*``         450 ps input    the adjacent deserializer's output
-                                  register and wire
-``m_axis_tdata``  500 ps output   also ``tvalid``, ``tlast``, ``tuser``
-``m_axis_tready`` 500 ps input
-``s_axil_*``      1,100 ps in     on ``s_axil_aclk``
-                  and out
-other ports       500 ps          resets and ``scan_en`` in functional
-                                  mode
-all ports         4 ns            scan shift mode at 100 MHz
-================  ==============  ======================================
+===================  ===============  ===================================
+ports                budget           note
+===================  ===============  ===================================
+``pix_*``            450 ps input     the adjacent deserializer's output
+                                      register and wire
+``m_axis_tdata``     500 ps output    also ``tvalid``, ``tlast``,
+                                      ``tuser``
+``m_axis_tready``    500 ps input
+``s_axil_*``         1,100 ps in and  on ``s_axil_aclk``
+                     out
+other ports          500 ps           resets and ``scan_en`` in
+                                      functional mode
+all ports            4 ns             scan shift mode at 100 MHz
+===================  ===============  ===================================
 
 Drivers are assumed no stronger than ``BUFx4_ASAP7_75t_R`` and loads at
 least 5 fF. Every port has its own register, so the paths are short on

@@ -104,7 +104,7 @@ Registers
 register     offset  access  reset        fields
 ===========  ======  ======  ===========  ===================================
 ID           0x00    RO      0x504B5801   block identifier
-CONFIG       0x04    RO      0x08000807   ``[7:0]`` W, ``[15:8]`` tiles,
+CONFIG       0x04    RO      0x08000805   ``[7:0]`` W, ``[15:8]`` tiles,
                                           ``[31:16]`` columns
 LIMITS       0x08    RW      0x60C01020   ``[7:0]`` THRESHOLD,
                                           ``[15:8]`` WIDTH_MIN,
@@ -165,8 +165,10 @@ pending                              It is sent if its ``pix_eop`` is
 ``rst_n`` during a profile           The profile is abandoned with no packet.
                                      After release the input is ignored up
                                      to the next ``pix_sop``.
-``s_axil_aresetn`` during a          The transfer is abandoned with no
-transfer                             response. A write whose data was taken
+``s_axil_aresetn`` during a          The ready and valid outputs are low from
+transfer                             the second ``s_axil_aclk`` cycle of the
+                                     reset. The transfer is abandoned with no
+                                     response. A write whose data was taken
                                      has taken effect, except that LIMITS
                                      then returns to its reset value. A
                                      write-one-to-clear taken in the last
@@ -198,8 +200,9 @@ port                  dir  width   description
                                    ``win_data[8(4i+l)+7:8(4i+l)]``
 ``st_rd_valid``       out  1       state read request
 ``st_rd_group``       out  6       group to read
-``st_rd_data``        in   128     stored words, four cycles after the
-                                   request, lane ``l`` in
+``st_rd_data``        in   128     stored words, on the port three cycles
+                                   after the request (the tile registers
+                                   them in the fourth), lane ``l`` in
                                    ``st_rd_data[32l+31:32l]``
 ``st_wr_valid``       out  1       state write request
 ``st_wr_group``       out  6       group to write
@@ -213,5 +216,8 @@ port                  dir  width   description
 ``scan_out``          out  8       chain outputs, tied low until stitching
 ====================  ===  ======  ==========================================
 
-Every valid window gives exactly one write request, a fixed number of cycles
-later. A window with ``win_first`` issues no read request.
+Every valid window gives exactly one write request. A window on ``win_*``
+in cycle 0 has its read request on ``st_rd_*`` in cycle 11 and its write
+request on ``st_wr_*`` in cycle 16. A window with ``win_first`` issues no
+read request. ``cfg_limits`` must hold the profile's copy from its first
+window until its last window has left the tile, 16 cycles later.

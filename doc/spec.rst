@@ -19,7 +19,8 @@ Terms
 -----
 
 W
-   ``WINDOW_ROWS``, the window length in rows, odd, 5 to 9 (7 is built).
+   ``WINDOW_ROWS``, the window length in rows, odd, 5 to 9. The block is
+   built at W = 5 (see "Size").
 h
    ``(W-1)/2``, the rows on each side of the window's center row.
 group
@@ -55,16 +56,16 @@ Window and moments
 A window holds, for one column, the codes ``y(k)`` of rows ``c+k`` with
 ``k = -h .. h`` around center row ``c``. The constants and sums are
 
-====================  ============================  ====  ====  =====
-name                  definition                    W=5   W=7   W=9
-====================  ============================  ====  ====  =====
-``K2``                sum of k^2                    10    28    60
-``K4``                sum of k^4                    34    196   708
-``DET``               ``W*K4 - K2^2``               70    588   2772
-``C1Q``               ``round(16*DET/(2*K2))``      56    168   370
-``KU``                ``round(2^24/DET)``           239675 28533 6052
-``KV``                ``round(2^16/(2*K2))``        3277  1170  546
-====================  ============================  ====  ====  =====
+======  ============================  ======  =====  =====
+name    definition                    W=5     W=7    W=9
+======  ============================  ======  =====  =====
+K2      sum of k^2                    10      28     60
+K4      sum of k^4                    34      196    708
+DET     ``W*K4 - K2^2``               70      588    2772
+C1Q     ``round(16*DET/(2*K2))``      56      168    370
+KU      ``round(2^24/DET)``           239675  28533  6052
+KV      ``round(2^16/(2*K2))``        3277    1170   546
+======  ============================  ======  =====  =====
 
 Rounding here is half up. From the window we form
 
@@ -175,7 +176,8 @@ these happen, and each event counts once in the ERRORS counter and sets
   ``pix_eop``, it ends both profiles in order, and ERRORS can rise by more
   than one on one beat.
 
-Beats outside an open profile are dropped. After ``pix_eop`` such a beat is
+A profile that ends by ``pix_sop`` counts in PROFILES like one that ends by
+``pix_eop``. Beats outside an open profile are dropped. After ``pix_eop`` such a beat is
 an error; after a core reset the input is ignored silently up to the next
 ``pix_sop``, so that a reset released in mid-profile never makes a later row
 row 0. An errored profile still produces its packet when a descriptor is
@@ -200,9 +202,9 @@ short) reads as zeros.
   the lanes leave free. A drain read of group ``g`` is valid only before the
   first write to ``g`` by any later profile, dropped ones included. A beat whose read comes too late is
   sent as zeros with ``m_axis_tuser`` set, and ``STATUS.OVERRUN`` is set and
-  OVERRUNS counts the packet once. At W = 7 the drain tolerates about 190
-  cycles of ``m_axis_tready`` low over a packet when the next profile
-  follows with no gap.
+  OVERRUNS counts the packet once. When the next profile follows with no
+  gap, the drain tolerates about 60 cycles of ``m_axis_tready`` low over a
+  packet at W = 5, and about 190 at W = 7.
 * At most one packet is pending. A profile that ends while the previous
   packet's descriptor is still held gets no packet; ``STATUS.DROP`` is set
   and DROPS counts it.
@@ -251,29 +253,30 @@ A lane is a fixed-latency pipeline with a valid bit and no stall.
 =====================  ==================================================  ======
 stage group            work                                                cycles
 =====================  ==================================================  ======
-input                  tile input register, local-maximum test             1
-moments                S0, S1, S2, LEFT, RIGHT, D, U                       2
-reciprocal             leading-one, normalise, seed, Newton-Raphson        5
-multiplier 1           ``C1Q*S1*RM``, shift by E, offset limit             3
-multiplier 2           ``S1*DELTA8``, amplitude sum and rounding           3
-width and limits       width table, width and asymmetry limits, position   2
-survivor               compare with the stored word, write request         1
+input                  tile input register                                 1
+moments                local-maximum test, S0, S1, S2, LEFT, RIGHT, D, U   3
+reciprocal             leading-one, normalise, seed, Newton-Raphson        6
+multipliers            ``C1Q*S1*RM``, shift by E, offset limit,            5
+                       ``S1*DELTA8``, amplitude, width table, width and
+                       asymmetry limits, position
+survivor               compare with the stored word                        1
 =====================  ==================================================  ======
 
-The numbers are the plan. The built latencies are in the RTL package and
-the interface notes.
+A window on the tile's ``win_*`` pins in cycle 0 gives its write request on
+``st_wr_*`` in cycle 16. The stage numbers are constants of the lane
+package.
 
 State timing
 ~~~~~~~~~~~~
 
-The tile issues a state read for a window's group four cycles before that
-window reaches its survivor stage. The request is registered in the tile and
-in the spine, the macro reads, and the data is registered in the spine and
-at the tile input, so the data reaches the survivor stage four cycles after
-the request. The write request leaves the tile in the cycle after the
-compare and lands in the macro two cycles later. A group's read to its
-write-back therefore takes about seven cycles, well under the 60-cycle
-bound, and a group is accessed once a row, 64 beats apart at the fastest.
+The tile's read request for a window's group is on ``st_rd_*`` in cycle 11
+of that window. The spine registers it, the macro reads, and the spine
+registers the word, so the word is on ``st_rd_data`` in cycle 14. The tile
+registers it at edge 15, when the window is at its survivor stage, and the
+write request is on ``st_wr_*`` in cycle 16. The spine registers the write,
+and it lands in the macro at edge 18. A group's read to its write-back
+therefore takes 7 cycles, well under the 60-cycle bound, and a group is
+accessed once a row, 64 beats apart at the fastest.
 The design never reads a state word in the cycle that the same word is
 written.
 

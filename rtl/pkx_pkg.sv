@@ -2,7 +2,7 @@
 package pkx_pkg;
 
   // WINDOW
-  localparam int WINDOW_ROWS = 7;
+  localparam int WINDOW_ROWS = 5;
   localparam int HALF_ROWS = (WINDOW_ROWS - 1) / 2;
 
   // GEOMETRY
