@@ -93,6 +93,7 @@ package pkx_lane_pkg;
   localparam longint AMPLITUDE_HIGH = LEVEL_HIGH * KU + SLOPE_SCALED_MAX * DELTA_LIMIT + AMPLITUDE_ROUNDING;
 
   // WIDTHS
+  localparam int LANE_CODE_BITS = WINDOW_ROWS * CODE_BITS;               // one lane's window
   localparam int SUM_BITS = unsigned_bits(CODE_MAX * WINDOW_ROWS);        // S0
   localparam int SLOPE_BITS = signed_bits(-SLOPE_MAX, SLOPE_MAX);         // S1
   localparam int SPREAD_BITS = unsigned_bits(CODE_MAX * K2);              // S2

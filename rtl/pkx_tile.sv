@@ -32,8 +32,6 @@ module pkx_tile
   output logic [TILE_SCAN_CHAINS-1:0] scan_out
 );
 
-  localparam int LANE_CODE_BITS = WINDOW_ROWS * CODE_BITS;
-
   // Per-stage and per-lane fields are flat vectors, stage or lane i at
   // [width*i +: width], because Icarus Verilog misplaces slices of packed
   // arrays held in a struct.
