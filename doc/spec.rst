@@ -354,6 +354,36 @@ clock domain and are stitched by location after global placement. The
 tile has 8 chains and the top 14 of its own, so ``scan_in`` and
 ``scan_out`` of the top have 78 bits.
 
+Size
+----
+
+The requirements estimate 26,000 cells for the tile and 16,000 for the
+top's own logic, 224,000 in all. We counted cells at the first synthesis
+of each level (flow/synth/synth.tcl, LVT at SS, before scan, the tiles and
+macros black boxes at the top) for every accepted W:
+
+=====  ==========  ================  ==============  ============
+W      tile cells  top's own cells   whole design    line buffers
+=====  ==========  ================  ==============  ============
+5      30,583      22,607            267,271         5
+7      32,783      28,646            290,910         7
+9      35,271      34,383            316,551         9
+=====  ==========  ================  ==============  ============
+
+Each count is over the estimate, because the lanes' carry-save adder
+arrays, the Booth products and 4,579 pipeline flops (W = 5) make the tile
+about 18% larger than planned. We build at W = 5, which comes nearest the
+224,000 estimate. The block then has 21 macros: 5 line buffers and 16
+state macros. The planned sizes change as follows:
+
+* The tile holds about 30,200 cells after placement, 4,520 um2 of cells
+  with scan flops. At 58% utilization and 2:1 its core is 125.5 x 62.9 um
+  and its outline 127.7 x 65.1 um. It has 501 pins: window 179, state
+  271, limits 32, scan 17, clock and reset.
+* The drain tolerates about 60 cycles of ``m_axis_tready`` low over a
+  packet when the next profile follows with no gap, against about 190 at
+  W = 7.
+
 Floorplan
 ---------
 
