@@ -137,7 +137,7 @@ class Profile:
 class PortModel:
     """The pixel port as the specification's profile protocol sees it."""
 
-    def __init__(self, window_rows=7):
+    def __init__(self, window_rows):
         self.constants = LaneConstants(window_rows)
         self.profiles = []
         self.tag = 0

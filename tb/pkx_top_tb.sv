@@ -21,13 +21,18 @@ module pkx_top_tb;
   localparam logic [7:0] DROP_COUNT = 8'h18;
   localparam logic [7:0] OVERRUN_COUNT = 8'h1C;
   localparam logic [31:0] ID_VALUE = 32'h504B5801;
-  localparam logic [31:0] CONFIG_VALUE = 32'h08000807;
+  localparam logic [31:0] CONFIG_VALUE = {16'd2048, 8'd8, 8'(pkx_pkg::WINDOW_ROWS)};
   localparam logic [31:0] LIMITS_RESET = 32'h60C01020;
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
   // RUN LIMITS
-  localparam int TOLERATED_STALL = 120;  // tready-low cycles in a packet that may never cost a beat
+  // A packet may lose no beat to a tready-low time of TOLERATED_STALL cycles
+  // (51 at W = 5). A profile that follows with no gap first writes group 63
+  // (W-1)*64 + 63 cycles after its first beat, the drain sends that group from
+  // beat 252, and 16 cycles are kept for the drain's read pipeline.
+  localparam int TOLERATED_STALL = (pkx_pkg::WINDOW_ROWS - 1) * 64 + 63 - 252 - 16;
+  localparam int OVERRUN_STALL = TOLERATED_STALL + 256;  // sure to cost beats when a profile follows
   localparam longint WATCHDOG_CYCLES = 100000;
   localparam longint WATCHDOG_IDLE = 4000;
 
@@ -367,7 +372,7 @@ module pkx_top_tb;
     int p = packet_profile;
     int q;
     string used = "";
-    if (packet_missed > 0 && stall_count < TOLERATED_STALL) begin
+    if (packet_missed > 0 && stall_count <= TOLERATED_STALL) begin
       fail($sformatf("profile %0d lost %0d beats after only %0d cycles of tready low", p, packet_missed, stall_count));
     end
     if (!packet_ready_low && at - packet_first_cycle + 1 != 256) begin
@@ -936,6 +941,12 @@ module pkx_top_tb;
     wait_quiet();
     check_registers("tready low for 200 cycles and random back-pressure");
     for (int p = 0; p < 4; p++) expect_fate(p, FATE_CHECKED, "stalled profiles");
+
+    // STALL AT THE TOLERANCE
+    ready_stall_next_packet = TOLERATED_STALL;
+    release_and_check($sformatf("tready low for %0d cycles with the next profile running", TOLERATED_STALL));
+    for (int p = 4; p < 6; p++) expect_fate(p, FATE_CHECKED, "profiles around the tolerated stall");
+
     release_and_check("profile after the stalls");
     if (expected_overrun) begin
       write_check(STATUS, 32'h2, 4'h1, OKAY);
@@ -959,7 +970,7 @@ module pkx_top_tb;
     // CHANGE DURING A
     write_limits(old_limits);
     release_hold();
-    while (driver_record < 8) @(negedge clk);
+    while (driver_record < pkx_pkg::WINDOW_ROWS) @(negedge clk);
     issue = cycle;
     write_limits(new_limits);
     response = last_response_cycle;
@@ -974,7 +985,7 @@ module pkx_top_tb;
       profile = 2 + i;
       first = profile_first_record[profile];
       while (record_first_cycle[first] < 0) @(negedge clk);
-      target = record_first_cycle[first] + 6 * 64 + offsets[i];
+      target = record_first_cycle[first] + (pkx_pkg::WINDOW_ROWS - 1) * 64 + offsets[i];
       while (cycle + 2 < target - latency) @(negedge clk);
       write_limits(value);
       response = last_response_cycle;
@@ -1275,9 +1286,9 @@ module pkx_top_tb;
     // STATUS BITS AND WRITE-ONE-TO-CLEAR
     release_and_check("two single-row profiles");
     release_and_check("a beat outside a profile");
-    ready_stall_next_packet = 300;
-    release_and_check("tready low for 300 cycles");
-    if (!expected_overrun) fail("a 300-cycle stall with the next profile running missed no beat, so OVERRUN cannot be cleared");
+    ready_stall_next_packet = OVERRUN_STALL;
+    release_and_check($sformatf("tready low for %0d cycles", OVERRUN_STALL));
+    if (!expected_overrun) fail($sformatf("a %0d-cycle stall with the next profile running missed no beat, so OVERRUN cannot be cleared", OVERRUN_STALL));
     read_check(STATUS, 32'h7);
     write_check(STATUS, 32'h7, 4'hE, OKAY);
     check_registers("a STATUS write without byte 0");
@@ -1308,7 +1319,7 @@ module pkx_top_tb;
   // RUN: PEAKS
   task automatic run_peaks();
     for (int p = 0; p < profile_total; p++) begin
-      write_limits(parameter_word[p == 3 ? 0 : p]);
+      write_limits(parameter_word[p]);
       release_hold();
       wait_hold();
     end
