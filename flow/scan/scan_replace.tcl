@@ -27,7 +27,7 @@ proc scan::replace_flops {enable_port tie_cell} {
   set replaced 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {![$master isSequential] || [string match ICG* [$master getName]]} continue
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
     if {[string match SDF* [$master getName]]} continue
     set twin_name [scan::twin_name [$master getName]]
     if {$twin_name eq ""} { error "scan: [$inst getName] ([$master getName]) has no scan twin" }

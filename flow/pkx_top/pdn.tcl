@@ -1,0 +1,107 @@
+source flow/lib/platform.tcl
+source flow/lib/stage.tcl
+source flow/pkx_top/setup.tcl
+
+pkx::open_stage 2_floorplan ""
+set block [ord::get_db_block]
+
+# SUPPLIES
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M1 and M2 follow the rows. M5 and M6 serve the spine and the strips and
+# stop at the tiles, which block M1 to M6. M7 crosses the tiles and lands
+# on their M6 supply pins, and M8 and M9 carry the current from the bumps.
+define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
+foreach layer $rail_layers {
+  add_pdn_stripe -grid core -layer $layer -width 0.018 -pitch 0.54 -offset 0 -followpins
+}
+foreach layer $strap_layers {
+  add_pdn_stripe -grid core -layer $layer \
+    -width [dict get $strap_width $layer] \
+    -spacing [dict get $strap_spacing $layer] \
+    -pitch [dict get $strap_pitch $layer] \
+    -offset [dict get $strap_offset $layer]
+}
+
+# BUMP LAYERS
+# M9 runs north over the line-buffer columns and M8 east over their rows
+# at half the pitch used elsewhere, because the line buffers draw about
+# 1.9 W/mm2. Each stretch of straps is laid out from its own start, and
+# the 3 um step keeps the wide-metal spacing of 1.0 um.
+proc strap_spans {low high fine_spans coarse fine} {
+  set spans {}
+  set position $low
+  foreach span [lsort -real -index 0 $fine_spans] {
+    lassign $span start end
+    set count [expr {int(floor(($start - $position) / $coarse))}]
+    if {$count > 0} {
+      lappend spans [list $position $coarse $count]
+      set position [expr {$position + $count * $coarse}]
+    }
+    set count [expr {int(ceil(($end - $position) / $fine))}]
+    lappend spans [list $position $fine $count]
+    set position [expr {$position + $count * $fine}]
+  }
+  set count [expr {int(floor(($high - $position) / $coarse))}]
+  if {$count > 0} {
+    lappend spans [list $position $coarse $count]
+  }
+  return $spans
+}
+
+# Offsets count from the core's lower left corner.
+set core [$block getCoreArea]
+set core_x [ord::dbu_to_microns [$core xMin]]
+set core_y [ord::dbu_to_microns [$core yMin]]
+set buffer_columns {}
+set buffer_rows {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
+  set box [$inst getBBox]
+  lappend buffer_columns [list \
+    [expr {[ord::dbu_to_microns [$box xMin]] - $core_x}] \
+    [expr {[ord::dbu_to_microns [$box xMax]] - $core_x}]]
+  set buffer_rows [list [list \
+    [expr {[ord::dbu_to_microns [$box yMin]] - $core_y}] \
+    [expr {[ord::dbu_to_microns [$box yMax]] - $core_y}]]]
+}
+
+foreach {layer length fine_spans} [list \
+  M8 [ord::dbu_to_microns [$core dy]] $buffer_rows \
+  M9 [ord::dbu_to_microns [$core dx]] $buffer_columns] {
+  foreach span [strap_spans 0 [expr {$length - $bump_strap_width}] $fine_spans $coarse_strap_pitch $fine_strap_pitch] {
+    lassign $span start pitch count
+    add_pdn_stripe -grid core -layer $layer -width $bump_strap_width \
+      -spacing [expr {$pitch / 2 - $bump_strap_width}] -pitch $pitch -offset $start -number_of_straps $count
+  }
+}
+
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# V6 cuts need 45 nm of spacing, which the generator's default of 34 nm
+# breaks at sign-off.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid core -layers {M7 M8}
+# V8 cuts at the generator's default pitch fail the GDS check.
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SRAMS
+# Their M4 supply rails take the core's M5 straps, which pass over them.
+set halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
+define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeregfile_64x64} -halo $halo -voltage_domains CORE
+add_pdn_connect -grid sram -layers {M4 M5}
+
+# TILES
+define_pdn_grid -name tile -macro -cells pkx_tile -halo $halo -voltage_domains CORE
+add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
+
+pdngen
+
+# CHECKS
+pkx::require_supplies $supply_nets
+pkx::save_stage 2_pdn

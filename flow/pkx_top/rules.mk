@@ -1,0 +1,76 @@
+# TOP
+TOP := pkx_top
+TOP_DIR := $(BUILD)/$(TOP)
+TOP_THREADS ?= 4
+TOP_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(TOP).json"))["files"]))' 2>/dev/null)
+TOP_MACRO_LIBS := $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib
+TILE_VIEW_DIR ?= $(TILE_DIR)
+export TILE_VIEW_DIR
+
+# The top's stages run beside the tile's, so they keep to their own threads.
+$(TOP_DIR)/%: NUM_THREADS := $(TOP_THREADS)
+$(TOP_DIR)/%: OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_THREADS)
+$(TOP_DIR)/%: export QT_QPA_PLATFORM := offscreen
+
+TOP_SETUP := $(FLOW_LIB) flow/pkx_top/setup.tcl
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/rtl.md5,$(TOP_RTL)))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/synth.md5,flow/synth/synth.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/views.md5,$(TILE_VIEWS)))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/floorplan.md5,$(TOP_SETUP) flow/scan/scan_replace.tcl flow/pkx_top/floorplan.tcl flow/pkx_top/macros.tcl flow/pkx_top/pins.tcl constraints/$(TOP).sdc))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/pdn.md5,flow/pkx_top/pdn.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/global_place.md5,flow/scan/scan_stitch.tcl flow/pkx_top/global_place.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/repair.md5,flow/pkx_top/repair.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/detail_place.md5,flow/pkx_top/detail_place.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/global_route.md5,flow/pkx_top/global_route.tcl flow/pkx_top/congestion_picture.tcl))
+
+$(TOP_DIR)/stamps/views.md5: | $(TILE_VIEWS)
+
+.PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-groute top-picture
+top-synth: $(TOP_DIR)/1_synth.v
+top-floorplan: $(TOP_DIR)/2_floorplan.odb
+top-pdn: $(TOP_DIR)/2_pdn.odb
+top-global-place: $(TOP_DIR)/3_1_gplace.odb
+top-place: $(TOP_DIR)/3_place.odb
+top-groute: $(TOP_DIR)/3_groute.odb
+top-picture: $(TOP_DIR)/3_place.png
+
+# The tiles are hardened, so the top's synthesis keeps pkx_tile as a black
+# box and maps only the top's own logic.
+$(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/rtl.md5 $(TOP_DIR)/stamps/synth.md5 | $(LIBS)
+	@test -n "$(TOP_RTL)" || { echo "no RTL file list for $(TOP) (designs/$(TOP).json)"; exit 1; }
+	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
+	@start=$$(date +%s); \
+	DESIGN=$(TOP) RTL_FILES="--blackboxed-module $(TILE) $(TOP_RTL)" MACRO_LIBS="$(TOP_MACRO_LIBS)" \
+	  SYNTH_NETLIST=$@ REPORT_DIR=$(TOP_DIR)/reports CLOCK_PERIOD_PS=1000 \
+	  $(YOSYS) -c flow/synth/synth.tcl > $(TOP_DIR)/logs/1_synth.log 2>&1 \
+	  || { tail -n 30 $(TOP_DIR)/logs/1_synth.log; exit 1; }; \
+	echo "1_synth $$(( $$(date +%s) - start ))" >> $(TOP_DIR)/reports/stage_seconds.txt
+	@cat $(TOP_DIR)/reports/synth_cells.txt
+
+$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(TOP_DIR)/stamps/views.md5 $(TOP_DIR)/stamps/floorplan.md5
+	$(call openroad_stage,$(TOP),$(TOP_DIR),2_floorplan,flow/pkx_top/floorplan.tcl)
+
+$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/2_floorplan.odb $(TOP_DIR)/stamps/pdn.md5
+	$(call openroad_stage,$(TOP),$(TOP_DIR),2_pdn,flow/pkx_top/pdn.tcl)
+
+$(TOP_DIR)/3_1_gplace.odb: $(TOP_DIR)/2_pdn.odb $(TOP_DIR)/stamps/global_place.md5
+	$(call openroad_stage,$(TOP),$(TOP_DIR),3_1_gplace,flow/pkx_top/global_place.tcl)
+
+$(TOP_DIR)/3_2_repair.odb: $(TOP_DIR)/3_1_gplace.odb $(TOP_DIR)/stamps/repair.md5
+	$(call openroad_stage,$(TOP),$(TOP_DIR),3_2_repair,flow/pkx_top/repair.tcl)
+
+$(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_2_repair.odb $(TOP_DIR)/stamps/detail_place.md5
+	$(call openroad_stage,$(TOP),$(TOP_DIR),3_place,flow/pkx_top/detail_place.tcl)
+
+$(TOP_DIR)/3_groute.odb: $(TOP_DIR)/3_place.odb $(TOP_DIR)/stamps/global_route.md5
+	$(call openroad_stage,$(TOP),$(TOP_DIR),3_groute,flow/pkx_top/global_route.tcl)
+
+$(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/lib/picture.tcl flow/lib/picture_view.tcl
+	PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_UM_PER_PIXEL=0.25 \
+	  $(OPENROAD) flow/lib/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
+
+# FLOORPLAN CHECK
+.PHONY: top-check-floorplan
+top-check-floorplan: $(TOP_DIR)/3_place.odb
+	CHECK_DB=$< CHECK_SETTINGS=flow/$(TOP)/setup.tcl CHECK_TARGETS=flow/$(TOP)/targets.tcl \
+	  $(CHECK_FLOORPLAN) 2>&1 | tee $(TOP_DIR)/reports/check_floorplan.txt | grep -E '^(PASS|FAIL|NOTE|checked)'
