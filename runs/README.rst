@@ -1,0 +1,82 @@
+Runs
+====
+
+One row for each run that decided something, failed ones included. Timing
+is at SS (0.63 V, 100 C) with 30 ps setup and 8 ps hold uncertainty and
+5% derates, with ideal clocks until the clock tree is built. Overflow is
+the global router's, DRC the detailed router's count. A dash means the
+stage was not reached.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+   * - `r01 <r01_first_synthesis.rst>`_
+     - b20afdd
+     - both, W = 5, 7, 9
+     - synthesis
+     - -
+     - -
+     - -
+     - -
+     - -
+     - tile 4,158 (W = 5)
+   * - `r02 <r02_tile_place_w7.rst>`_
+     - 3d82855
+     - pkx_tile, W = 7
+     - detailed placement
+     - +0.4
+     - 0
+     - -
+     - -
+     - -
+     - 4,716
+   * - r03 (in r02)
+     - 3d82855
+     - pkx_tile, W = 7
+     - global placement, failed the tap rule
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `r04 <r04_tile_place_w5.rst>`_
+     - b20afdd
+     - pkx_tile, W = 5
+     - detailed placement
+     - +14.0 (+149 in func mode)
+     - 0
+     - +12
+     - -
+     - -
+     - 4,558
+   * - `r05 <r05_top_place_w5.rst>`_
+     - c04ae26
+     - pkx_top, W = 5
+     - first global route
+     - +16.6 placed, -245.2 routed
+     - 0 placed, -14,566 routed
+     - -
+     - 0
+     - -
+     - TOP_AREA
+   * - `r06 <r06_bench_w5.rst>`_
+     - 9631c6a
+     - pkx_top bench, W = 5
+     - bench and mutants
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
