@@ -152,7 +152,7 @@ ci-tile-place:
 # early sign-off of each level's constraints.
 SIGNOFF := signoff run
 CI_DIR := $(BUILD)/ci
-CI_CHECKS ?= lock,design,bench
+CI_CHECKS ?= lock,design,bench,mutants
 
 .PHONY: ci ci-bench ci-early
 ci: ci-bench ci-tile-place ci-early
