@@ -63,7 +63,7 @@ both sides.
 Pins and floorplan
 ------------------
 
-The die is planned at about 576 x 230 um. Pixels enter on the west edge and
+The die is 604.2 x 242.5 um. Pixels enter on the west edge and
 results leave on the east edge. The AXI4-Lite port, both clocks and both
 resets are on the north edge at the center channel, and the scan ports are
 on the south edge in the channels between tiles. Signals use M1 to M7.

@@ -380,6 +380,10 @@ state macros. The planned sizes change as follows:
   with scan flops. At 58% utilization and 2:1 its core is 125.5 x 62.9 um
   and its outline 127.7 x 65.1 um. It has 501 pins: window 179, state
   271, limits 32, scan 17, clock and reset.
+* The top's die is 604.2 x 242.5 um, with 10.15 um channels between the
+  tiles and a spine of 110.2 um. The first global route of the top at
+  W = 5 uses at most 48% of the M4 and M6 tracks across the spine, while
+  the same spine at W = 7 overflowed.
 * The drain tolerates about 60 cycles of ``m_axis_tready`` low over a
   packet when the next profile follows with no gap, against about 190 at
   W = 7.
@@ -417,7 +421,7 @@ east strip     result packer, output registers                     about 30 um w
 Tiles ``2j`` and ``2j+1`` face each other across spine column ``j``, which
 serves columns ``8j`` to ``8j+7`` of every group. Each spine column holds
 the four state macros of its two tiles next to their pins and one or two
-line buffers on the spine's center line (2, 2, 2 and 1 at W = 7). Line
+line buffers on the spine's center line (2, 1, 1 and 1 at W = 5). Line
 buffers and state macros take separate x ranges within a column, so that no
 vertical cut crosses more than one macro's M4 blockage. Macros are not
 rotated by 90 degrees.
