@@ -582,62 +582,88 @@ def corner_images(rng):
 
 # ROUNDING STEPS
 # DELTA8 and AMP drop the low bits of their products, so an error there shows
-# only in a window whose result would step if the product moved by twice its
-# multiplicand. The rounding profile gives every lane such windows for each
-# value of the multiplier's low four bits (RM or DELTA8) and both directions.
+# only in a window whose result word would change if the product moved by
+# twice its multiplicand (C1Q*S1 or S1*KV). The rounding profile holds only
+# such windows, 16 of each product and direction in every lane, so that the
+# low bits of RM and DELTA8 take many values in each lane.
 
-ROUNDING_KEYS = [(product, low_bits, direction) for product in ("offset", "amplitude")
-                 for direction in (1, -1) for low_bits in range(16)]
+ROUNDING_STEPS = [("offset", 1), ("offset", -1), ("amplitude", 1), ("amplitude", -1)]
+PIXEL_OF_CODE = {log2_code(pixel): pixel for pixel in range(1023, -1, -1)}
+CODES = sorted(PIXEL_OF_CODE)
 
 
-def rounding_keys(codes):
+def amplitude_from(total):
+    return min(255, max(1, total >> 24))
+
+
+def rounding_steps(codes):
     if candidate(codes, OPEN_LIMITS, CONSTANTS.half, CONSTANTS) is None:
         return []
     terms = WindowTerms(codes, OPEN_LIMITS, CONSTANTS)
     rm, exponent = reciprocal(terms.d)
-    keys = []
+    level = terms.u * CONSTANTS.ku + 2 ** 23
+    slope = terms.s1 * CONSTANTS.kv
+    steps = []
 
     # OFFSET PRODUCT
+    # The word holds DELTA8 through the rounded position and the amplitude.
     multiplicand = CONSTANTS.c1q * terms.s1
     product = multiplicand * rm
+    word = ((terms.delta8 + 2) >> 2, amplitude_from(level + slope * terms.delta8))
     for direction in (1, -1):
-        if (product + 2 * direction * multiplicand) >> (11 + exponent) != product >> (11 + exponent):
-            keys.append(("offset", rm & 15, direction))
+        delta8 = (product + 2 * direction * multiplicand) >> (11 + exponent)
+        moved = None
+        if -256 <= delta8 <= 256:
+            moved = ((delta8 + 2) >> 2, amplitude_from(level + slope * delta8))
+        if moved != word:
+            steps.append(("offset", direction))
 
     # AMPLITUDE PRODUCT
-    multiplicand = terms.s1 * CONSTANTS.kv
-    total = terms.u * CONSTANTS.ku + multiplicand * terms.delta8 + 2 ** 23
+    total = level + slope * terms.delta8
     for direction in (1, -1):
-        if (total + 2 * direction * multiplicand) >> 24 != total >> 24:
-            keys.append(("amplitude", terms.delta8 & 15, direction))
-    return keys
+        if amplitude_from(total + 2 * direction * slope) != amplitude_from(total):
+            steps.append(("amplitude", direction))
+    return steps
 
 
-def rounding_image(rng, per_key=4, tries=2000000):
-    """W rows with one window a column, group g holding the windows of
-    ROUNDING_KEYS[g] in all 32 lanes."""
-    pools = {key: [] for key in ROUNDING_KEYS}
+def code_window(rng):
+    # Codes drawn directly, rather than from a line shape, spread D and so RM
+    # over more values.
+    center = rng.choice(CODES[1:])
+    lower = [code for code in CODES if code <= center]
+    codes = [rng.choice(CODES) for _ in range(WINDOW_ROWS)]
+    codes[CONSTANTS.half] = center
+    codes[CONSTANTS.half - 1] = rng.choice(lower)
+    codes[CONSTANTS.half + 1] = rng.choice(lower)
+    return [PIXEL_OF_CODE[code] for code in codes]
+
+
+def rounding_image(rng, per_lane=16, tries=5000000):
+    """W rows with one window a column. Group g holds windows of
+    ROUNDING_STEPS[g % 4] in all 32 lanes."""
+    wanted = PIXELS_PER_BEAT * per_lane
+    pools = {step: [] for step in ROUNDING_STEPS}
     seen = set()
     for _ in range(tries):
-        pixels = random_bump(rng)
+        pixels = code_window(rng)
         codes = tuple(window_of(pixels))
         if codes in seen:
             continue
-        for key in rounding_keys(list(codes)):
-            if len(pools[key]) < per_key:
-                pools[key].append(pixels)
+        for step in rounding_steps(list(codes)):
+            if len(pools[step]) < wanted:
+                pools[step].append(pixels)
                 seen.add(codes)
                 break
-        if all(len(pool) == per_key for pool in pools.values()):
+        if all(len(pool) == wanted for pool in pools.values()):
             break
     else:
-        missing = [key for key, pool in pools.items() if len(pool) < per_key]
-        raise SystemExit(f"gen_cases.py: no rounding step found for {missing}")
+        raise SystemExit("gen_cases.py: too few rounding steps found")
 
     image = [[0] * COLUMNS for _ in range(WINDOW_ROWS)]
     for column in range(COLUMNS):
-        key = ROUNDING_KEYS[column // PIXELS_PER_BEAT]
-        place(image, column, CONSTANTS.half, pools[key][column % per_key])
+        group, position = divmod(column, PIXELS_PER_BEAT)
+        step = ROUNDING_STEPS[group % len(ROUNDING_STEPS)]
+        place(image, column, CONSTANTS.half, pools[step][position * per_lane + group // len(ROUNDING_STEPS)])
     return image
 
 
@@ -759,8 +785,9 @@ def stall(pool):
     run.add(profile_records(a[2:10], gaps=True))
 
     # STALL AT THE TOLERANCE
+    # The second profile must outlast the stalled packet, or it is dropped.
     run.add(profile_records(b[3:12], hold=True))
-    run.add(profile_records(c[:9]))
+    run.add(profile_records(c[:WINDOW_ROWS + 4]))
 
     run.add(profile_records(d[4:11], hold=True))
     return run
@@ -864,8 +891,13 @@ def registers(pool):
     run.add(profile_records([a[1]], hold=True))
     run.add(profile_records([a[2]]))
     run.add([Record(a[0], count=1, sor=False, hold=True)])
-    run.add(profile_records(b[:7], hold=True))
-    run.add(profile_records(c[:7]))
+
+    # OVERRUN AND DROP
+    # Both profiles need a center row for the stall to cost beats, and the
+    # second must end while the stalled packet is still pending.
+    run.add(profile_records(b[:WINDOW_ROWS + 2], hold=True))
+    run.add(profile_records(c[:WINDOW_ROWS + 2]))
+
     run.add(profile_records(d[:7], hold=True))
     run.add([Record(a[0], count=1, sor=False, hold=True)])
     return run
