@@ -74,8 +74,9 @@ Rounding here is half up. From the window we form
 * ``D = K2*S0 - W*S2`` and ``U = K4*S0 - K2*S2``
 
 The least-squares parabola ``y = a + b*k + c*k^2`` has ``b = S1/K2``,
-``c = -D/DET`` and ``a = U/DET``. D is positive for a maximum. D lies within plus or minus 11,130 at W = 7
-and 33,390 at W = 9, so the D of a candidate is below 2^16 at every W.
+``c = -D/DET`` and ``a = U/DET``. D is positive for a maximum. D lies within plus or minus 3,180 at W = 5,
+11,130 at W = 7 and 33,390 at W = 9, so the D of a candidate is below
+2^16 at every W.
 
 Candidate test
 ~~~~~~~~~~~~~~
@@ -140,8 +141,11 @@ Every value that the inputs can reach has a result:
   offset within one row ``POSITION`` lies between 64 and
   ``64*(1024 - h)``. It never wraps and never needs saturation.
 * An amplitude below 1 is raised to 1 and one above 255 is held at 255.
+  Neither clamp can be reached from the pixel port: an exhaustive pass over
+  the code windows gives amplitudes of 8 to 186 at W = 5 (5 to 189 at
+  W = 7), so the clamps only guard the format.
 * A width above 255 (15.94 rows) is held at 255. The smallest width that
-  any window gives is 29 (1.8 rows) at W = 7.
+  any window gives is 19 (1.2 rows) at W = 5 and 29 (1.8 rows) at W = 7.
 
 The result word is ``{POSITION[15:0], AMP[7:0], WIDTH[7:0]}``. AMP is at
 least 1, so a survivor never encodes as the all-zero word, which means "no
@@ -203,8 +207,9 @@ short) reads as zeros.
   first write to ``g`` by any later profile, dropped ones included. A beat whose read comes too late is
   sent as zeros with ``m_axis_tuser`` set, and ``STATUS.OVERRUN`` is set and
   OVERRUNS counts the packet once. When the next profile follows with no
-  gap, the drain tolerates about 60 cycles of ``m_axis_tready`` low over a
-  packet at W = 5, and about 190 at W = 7.
+  gap, the drain tolerates 55 cycles of ``m_axis_tready`` low at the start
+  of a packet at W = 5 (a 56-cycle stall loses one beat), and about 190 at
+  W = 7.
 * At most one packet is pending. A profile that ends while the previous
   packet's descriptor is still held gets no packet; ``STATUS.DROP`` is set
   and DROPS counts it.
@@ -384,9 +389,9 @@ state macros. The planned sizes change as follows:
   tiles and a spine of 110.2 um. The first global route of the top at
   W = 5 uses at most 48% of the M4 and M6 tracks across the spine, while
   the same spine at W = 7 overflowed.
-* The drain tolerates about 60 cycles of ``m_axis_tready`` low over a
-  packet when the next profile follows with no gap, against about 190 at
-  W = 7.
+* The drain tolerates 55 cycles of ``m_axis_tready`` low at the start of
+  a packet when the next profile follows with no gap, against about 190
+  at W = 7.
 
 Floorplan
 ---------
