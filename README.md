@@ -29,8 +29,8 @@ the tile's views at the top are estimates from its placed database.
 |---|---|---|---|
 | clock, tile | 1.0 GHz at SS (placed WNS of -50 ps or better) | WNS +14.0 ps, TNS 0 placed; +149 ps register to register in functional mode | r04, b20afdd |
 | clock, top | 1.0 GHz at SS (placed WNS of -50 ps or better) | WNS +16.6 ps, TNS 0 placed; -245 ps at the first global route | r05, a7da0dd |
-| throughput | 32 pixels a cycle | `pixels_per_cycle` 32 | r06, 9631c6a |
-| drain | 256 cycles a packet | `drain_cycles` 256 | r06, 9631c6a |
+| throughput | 32 pixels a cycle | `pixels_per_cycle` 32 | r06, e8fd8b2 |
+| drain | 256 cycles a packet | `drain_cycles` 256 | r06, e8fd8b2 |
 | size | about 224,000 cells | 267,271 at first synthesis (W = 5); 270,246 placed (8 x 30,199 + 28,654) | r01, r04, r05 |
 | tile outline | 2:1 at 58% | 125.5 x 62.9 um core, 57.7% | r04, b20afdd |
 | tile pins | one long edge, facing the spine | 501 of 501 on the south edge, M5 and M3 | r04 |
