@@ -12,7 +12,7 @@ run             cycles  checks
 ==============  ======  ====================================
 workload        3,468   three 16-row profiles at full rate
 back_to_back    4,864   DR-1
-stall           3,888   DR-2, random back-pressure
+stall           5,392   DR-2, random back-pressure
 limits          3,670   DR-3, DR-15
 restart         4,348   DR-4
 reset_drain     2,794   DR-5
