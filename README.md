@@ -41,7 +41,7 @@ the tile's views at the top are estimates from its placed database.
 | scan | chains of at most 700 flops | all flops are scan flops; tile 4,579 flops for 8 chains; chains stitched in the top's flow, not yet in the tile's | r04, r05 |
 | insertion delay, skew | at most 595 ps, 100 ps | not measured (no clock tree yet) | |
 | IR drop | 3% a rail (0.5% tile, 2.5% top) | not run | |
-| sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants pass at both levels; early sign-off passes at both levels; the full run has not been made | r06 |
+| sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants (30 of 30, 19 of 20) pass at both levels; early sign-off passes at both levels; the full run has not been made | r06, e8fd8b2 |
 
 ## Status
 
@@ -64,7 +64,8 @@ Open:
 - Clock trees, routing, GDS and the full sign-off at both levels; the
   top's clock tree, its IR-drop run with the bump feed points and the
   tiles' current (DR-8, DR-12).
-- Two surviving mutants need better tests (r06).
+- One mutant survives (a line buffer's read-data enable stuck at 1), which
+  no port-level test can see (r06).
 - The floorplan check has no top-level cases yet.
 - The own checks that the sign-off command does not make: flat timing,
   insertion and skew, scan shift, the four-state reset simulation (the
