@@ -95,8 +95,9 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench` at both levels, the tile's
+It runs `signoff run --only lock,design,bench,mutants` at both levels, the tile's
 flow through detailed placement with the floorplan check (and the check's
 own failure on a bad input), and `signoff run --early` on the placed tile
 and the synthesized top. Stage targets save a database each under `build/`
-(`make tile-place`, `make top-place`, `make top-groute`).
+(`make tile-place`, `make top-place`, `make top-groute`). On a clean clone
+with 15 cores, `make ci` took 1,131 s at commit 7d1cf6c.
