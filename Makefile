@@ -105,6 +105,76 @@ $(TILE_DIR)/3_2_repair.odb: $(TILE_DIR)/3_1_gplace.odb $(TILE_DIR)/stamps/repair
 $(TILE_DIR)/3_place.odb: $(TILE_DIR)/3_2_repair.odb $(TILE_DIR)/stamps/detail_place.md5
 	$(call openroad_stage,$(TILE),$(TILE_DIR),3_place,flow/pkx_tile/detail_place.tcl)
 
+# TILE BACK END
+# Chains, clock tree, routing, fill and GDS on the placed tile. Detailed
+# routing keeps to its own thread count, since other blocks run beside it.
+TILE_ROUTE_THREADS ?= 6
+TILE_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+TILE_GDS_CELLS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(eval $(call content_stamp,$(TILE_DIR)/stamps/stitch.md5,flow/scan/scan_stitch.tcl flow/pkx_tile/stitch.tcl))
+$(eval $(call content_stamp,$(TILE_DIR)/stamps/clock.md5,flow/lib/closure.tcl flow/pkx_tile/clock.tcl))
+$(eval $(call content_stamp,$(TILE_DIR)/stamps/clock_repair.md5,flow/pkx_tile/clock_repair.tcl))
+$(eval $(call content_stamp,$(TILE_DIR)/stamps/global_route.md5,flow/pkx_tile/groute.tcl))
+$(eval $(call content_stamp,$(TILE_DIR)/stamps/route.md5,flow/pkx_tile/route.tcl))
+$(eval $(call content_stamp,$(TILE_DIR)/stamps/final.md5,flow/pkx_tile/final.tcl))
+
+.PHONY: tile-stitch tile-cts tile-groute tile-route tile-final tile-gds tile-report tile-final-views
+tile-stitch: $(TILE_DIR)/3_3_stitch.odb
+tile-cts: $(TILE_DIR)/4_cts.odb
+tile-groute: $(TILE_DIR)/5_1_groute.odb
+tile-route: $(TILE_DIR)/5_route.odb
+tile-final: $(TILE_DIR)/6_final.odb
+tile-gds: $(TILE_DIR)/6_final.gds
+
+$(TILE_DIR)/3_3_stitch.odb: $(TILE_DIR)/3_place.odb $(TILE_DIR)/stamps/stitch.md5
+	$(call openroad_stage,$(TILE),$(TILE_DIR),3_3_stitch,flow/pkx_tile/stitch.tcl)
+
+$(TILE_DIR)/chains.tsv: $(TILE_DIR)/3_3_stitch.odb
+
+# The tree is built with the slow corner alone and repaired at both.
+$(TILE_DIR)/4_1_cts.odb: $(TILE_DIR)/3_3_stitch.odb $(TILE_DIR)/stamps/clock.md5
+	$(call openroad_stage,$(TILE),$(TILE_DIR),4_1_cts,flow/pkx_tile/clock.tcl)
+
+$(TILE_DIR)/4_cts.odb: $(TILE_DIR)/4_1_cts.odb $(TILE_DIR)/stamps/clock_repair.md5
+	$(call openroad_stage,$(TILE),$(TILE_DIR),4_cts,flow/pkx_tile/clock_repair.tcl)
+
+$(TILE_DIR)/5_1_groute.odb: $(TILE_DIR)/4_cts.odb $(TILE_DIR)/stamps/global_route.md5
+	$(call openroad_stage,$(TILE),$(TILE_DIR),5_1_groute,flow/pkx_tile/groute.tcl)
+
+$(TILE_DIR)/5_route.odb: NUM_THREADS := $(TILE_ROUTE_THREADS)
+$(TILE_DIR)/5_route.odb: OPENROAD := openroad -no_init -no_splash -exit -threads $(TILE_ROUTE_THREADS)
+$(TILE_DIR)/5_route.odb: $(TILE_DIR)/5_1_groute.odb $(TILE_DIR)/stamps/route.md5
+	$(call openroad_stage,$(TILE),$(TILE_DIR),5_route,flow/pkx_tile/route.tcl)
+
+$(TILE_DIR)/6_final.odb: $(TILE_DIR)/5_route.odb $(TILE_DIR)/stamps/final.md5
+	$(call openroad_stage,$(TILE),$(TILE_DIR),6_final,flow/pkx_tile/final.tcl)
+
+$(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.v: $(TILE_DIR)/6_final.odb
+
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.def flow/lib/stream_gds.py
+	@start=$$(date +%s); \
+	klayout -zz -rd design=$(TILE) -rd def_file=$< -rd out_file=$@.partial \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TILE_GDS_LEFS)" \
+	  -rd gds_files="$(TILE_GDS_CELLS)" -rd allow_empty= \
+	  -r flow/lib/stream_gds.py > $(TILE_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -n 20 $(TILE_DIR)/logs/6_gds.log; exit 1; }; \
+	mv $@.partial $@; \
+	echo "6_gds $$(( $$(date +%s) - start ))" >> $(TILE_DIR)/reports/stage_seconds.txt
+	@tail -n 1 $(TILE_DIR)/logs/6_gds.log
+
+# Timing of the routed tile with extracted parasitics, one session for
+# each corner as at sign-off.
+REPORT_CORNERS := SS FF TT
+TILE_REPORTS := $(foreach corner,$(REPORT_CORNERS),$(TILE_DIR)/reports/6_final_$(SIGNOFF_MODE)_$(corner).timing.rpt)
+tile-report: $(TILE_REPORTS)
+	@for report in $(TILE_REPORTS); do echo "$$report: $$(tr '\n' ' ' < $$report)"; done
+	@for report in $(TILE_REPORTS:.timing.rpt=.clock.rpt); do echo "$$report: $$(tr '\n' ' ' < $$report)"; done
+
+$(TILE_DIR)/reports/6_final_$(SIGNOFF_MODE)_%.timing.rpt: $(TILE_DIR)/6_final.odb flow/pkx_tile/report.tcl flow/lib/closure.tcl constraints/$(TILE).sdc
+	$(call openroad_stage,$(TILE),$(TILE_DIR),6_report_$(SIGNOFF_MODE)_$*,flow/pkx_tile/report.tcl,REPORT_CORNER=$*)
+
 # TILE VIEWS
 # One session a corner, because with several corners loaded every timing
 # model gets the slow corner's clock to output.
@@ -114,10 +184,17 @@ TILE_VIEWS := $(TILE_DIR)/$(TILE).lef $(foreach corner,$(VIEW_CORNERS),$(TILE_DI
 .PHONY: tile-abstract
 tile-abstract: $(TILE_VIEWS)
 
-$(TILE_DIR)/$(TILE)_%.lib: $(TILE_DIR)/3_place.odb flow/lib/write_views.tcl constraints/$(TILE).sdc
-	$(call openroad_stage,$(TILE),$(TILE_DIR),4_views_$*,flow/lib/write_views.tcl,VIEW_STAGE=3_place VIEW_CORNER=$* VIEW_SDC=constraints/$(TILE).sdc)
+# The views come from the routed tile once it exists, else from the
+# placed one.
+TILE_VIEW_STAGE ?= $(if $(wildcard $(TILE_DIR)/6_final.odb),6_final,3_place)
+
+$(TILE_DIR)/$(TILE)_%.lib: $(TILE_DIR)/$(TILE_VIEW_STAGE).odb flow/lib/write_views.tcl constraints/$(TILE).sdc
+	$(call openroad_stage,$(TILE),$(TILE_DIR),4_views_$*,flow/lib/write_views.tcl,VIEW_STAGE=$(TILE_VIEW_STAGE) VIEW_CORNER=$* VIEW_SDC=constraints/$(TILE).sdc)
 
 $(TILE_DIR)/$(TILE).lef: $(TILE_DIR)/$(TILE)_SS.lib
+
+tile-final-views: $(TILE_DIR)/6_final.odb
+	@$(MAKE) --no-print-directory tile-abstract TILE_VIEW_STAGE=6_final
 
 # FLOORPLAN CHECK
 CHECK_FLOORPLAN = $(OPENROAD) flow/check_floorplan.tcl

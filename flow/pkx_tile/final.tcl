@@ -1,0 +1,23 @@
+source flow/lib/platform.tcl
+source flow/lib/stage.tcl
+source flow/pkx_tile/setup.tcl
+
+pkx::open_stage 5_route ""
+
+# PLACEMENT
+# The rows were filled before detailed routing, so every site is taken.
+utl::teeStringBegin
+set status [catch {check_placement -verbose} result]
+set messages [utl::teeStringEnd]
+if {$status} { pkx::fail "check_placement: $result" }
+
+# SUPPLIES
+global_connect
+pkx::require_supplies $supply_nets
+
+# OUTPUTS
+# The database and DEF are written before any extraction, which would drop
+# the router's patches.
+pkx::save_stage 6_final
+write_def $pkx::block_dir/6_final.def
+write_verilog $pkx::block_dir/6_final.v
