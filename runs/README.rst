@@ -69,7 +69,7 @@ stage was not reached.
      - -
      - 0
      - -
-     - TOP_AREA
+     - 83,739 (with tiles and macros)
    * - `r06 <r06_bench_w5.rst>`_
      - 9631c6a
      - pkx_top bench, W = 5
@@ -80,3 +80,13 @@ stage was not reached.
      - -
      - -
      - -
+   * - `r07 <r07_tile_route_w5.rst>`_
+     - 7ca5abb
+     - pkx_tile, W = 5
+     - detailed routing, GDS
+     - +241.8 (SS)
+     - 0
+     - -2.2 (FF), +12.3 (SS)
+     - 0
+     - 0
+     - 4,558 placed
