@@ -5,21 +5,21 @@ r05: top through placement and a first global route at W = 5
 tile's views from its placed database (r04), so every figure of the tiles
 is an estimate. The SRAM views are typical only and derated by 10%.
 
-=====================  =================================================
-figure                 value
-=====================  =================================================
-die                    604.15 x 242.46 um
-channels               10.15 um between tiles
-spine                  110.16 um high
-top's own cells        22,607 at synthesis, 28,654 placed (taps aside)
-design area            83,739 um2 with tiles and macros, 58%
-WNS / TNS placed (SS)  +16.6 ps / 0
-WNS / TNS global route -245.2 ps / -14,566 ps
-overflow               0 (M4 25%, M6 26% of resources used)
-stage times            floorplan 10 s, grid 145 s, global placement
-                       221 s, repair about 120 s, detailed placement
-                       about 150 s, global route 202 s
-=====================  =================================================
+======================  ===============================================
+figure                  value
+======================  ===============================================
+die                     604.15 x 242.46 um
+channels                10.15 um between tiles
+spine                   110.16 um high
+top's own cells         22,607 at synthesis, 28,654 placed (taps aside)
+design area             83,739 um2 with tiles and macros, 58%
+WNS / TNS placed (SS)   +16.6 ps / 0
+WNS / TNS global route  -245.2 ps / -14,566 ps
+overflow                0 (M4 25%, M6 26% of resources used)
+stage times             floorplan 10 s, grid 145 s, global placement
+                        221 s, repair about 120 s, detailed placement
+                        about 150 s, global route 202 s
+======================  ===============================================
 
 Spine cuts (DR-10), share of the M4 and M6 tracks across the spine, worst
 cut of each kind::

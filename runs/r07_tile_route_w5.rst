@@ -7,19 +7,19 @@ location after placement, the clock tree, repair at SS and FF, global and
 detailed routing on M1 to M6, fill and GDS. Timing is from extracted
 parasitics, one session a corner, in functional mode.
 
-=======================  =============================================
-figure                   value
-=======================  =============================================
-insertion, SS            172.2 to 174.6 ps (2.5 ps spread)
-insertion, TT / FF       128.5 to 132.5 ps / 105.6 to 112.2 ps
-clock slew at registers  18.0 ps at SS, 13.8 ps at TT
-setup WNS (SS / TT / FF) +241.8 / +465.5 / +588.2 ps, TNS 0
-hold WNS (SS / TT / FF)  +12.3 / +6.5 / -2.2 ps, 5 endpoints at FF
-router violations        0 (2 at the 90% pass, cleared)
-antenna                  0 net, 0 pin violations
-stage times              tree 31 s, repair 62 s, global route 55 s,
-                         detailed route 1,259 s, final 23 s, GDS 5 s
-=======================  =============================================
+========================  ===========================================
+figure                    value
+========================  ===========================================
+insertion, SS             172.2 to 174.6 ps (2.5 ps spread)
+insertion, TT / FF        128.5 to 132.5 ps / 105.6 to 112.2 ps
+clock slew at registers   18.0 ps at SS, 13.8 ps at TT
+setup WNS (SS / TT / FF)  +241.8 / +465.5 / +588.2 ps, TNS 0
+hold WNS (SS / TT / FF)   +12.3 / +6.5 / -2.2 ps, 5 endpoints at FF
+router violations         0 (2 at the 90% pass, cleared)
+antenna                   0 net, 0 pin violations
+stage times               tree 31 s, repair 62 s, global route 55 s,
+                          detailed route 1,259 s, final 23 s, GDS 5 s
+========================  ===========================================
 
 The tree is inside the planned 200 ps with far less than the 25 ps of
 spread. Setup has ample margin at every corner after the tree.
