@@ -151,11 +151,11 @@ $(TILE_DIR)/5_route.odb: $(TILE_DIR)/5_1_groute.odb $(TILE_DIR)/stamps/route.md5
 $(TILE_DIR)/6_final.odb: $(TILE_DIR)/5_route.odb $(TILE_DIR)/stamps/final.md5
 	$(call openroad_stage,$(TILE),$(TILE_DIR),6_final,flow/pkx_tile/final.tcl)
 
-$(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.v: $(TILE_DIR)/6_final.odb
+$(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.v $(TILE_DIR)/6_final.spef: $(TILE_DIR)/6_final.odb
 
-$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.def flow/lib/stream_gds.py
+$(TILE_DIR)/6_final.gds: $(TILE_DIR)/6_final.odb flow/lib/stream_gds.py
 	@start=$$(date +%s); \
-	klayout -zz -rd design=$(TILE) -rd def_file=$< -rd out_file=$@.partial \
+	klayout -zz -rd design=$(TILE) -rd def_file=$(TILE_DIR)/6_final.def -rd out_file=$@.partial \
 	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TILE_GDS_LEFS)" \
 	  -rd gds_files="$(TILE_GDS_CELLS)" -rd allow_empty= \
 	  -r flow/lib/stream_gds.py > $(TILE_DIR)/logs/6_gds.log 2>&1 \

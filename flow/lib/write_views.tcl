@@ -14,7 +14,7 @@ pkx::open_stage $stage $corner
 pkx::set_wire_models
 set ::env(TIMING_VIEW) 1
 if {$routed} {
-  extract_parasitics -ext_model_file $pkx::platform/rcx_patterns.rules
+  read_spef $pkx::block_dir/$stage.spef
   set ::clock_tree_built 1
 }
 pkx::read_constraints $sdc

@@ -10,14 +10,22 @@ pkx::read_tree_constraints $sdc $scan_enable
 estimate_parasitics -placement
 
 # ELECTRICAL
-repair_design
+# Without a fanout limit, repair put 140 scan enable pins on one buffer,
+# and after routing that net's M2 resistance gave 362 ps of slew at FF
+# against the limit of 320 ps. The limit is the flow's own, so the SDC
+# is unchanged.
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
 
 # SETUP AND HOLD
-# Hold is repaired with 10 ps to spare, because flat timing at the top
-# reads the tile's hold 4 to 6 ps worse than the tile alone.
+# Hold is repaired with 20 ps to spare. With 10 ps, sign-off read 3 ps of
+# hold at FF after routing, and flat timing at the top reads the tile's
+# hold 4 to 6 ps worse than the tile alone. The kit's hold cells are freed
+# for this step alone: 3,200 HB4xp67 do the work of 4,400 BUFx2.
 estimate_parasitics -placement
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 10
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 20
 
 # LEGALIZATION
 detailed_placement

@@ -16,8 +16,10 @@ global_connect
 pkx::require_supplies $supply_nets
 
 # OUTPUTS
-# The database and DEF are written before any extraction, which would drop
-# the router's patches.
+# The database and DEF are written before the extraction, which drops the
+# router's patches. One set of extraction rules serves every corner.
 pkx::save_stage 6_final
 write_def $pkx::block_dir/6_final.def
 write_verilog $pkx::block_dir/6_final.v
+extract_parasitics -ext_model_file $pkx::platform/rcx_patterns.rules
+write_spef $pkx::block_dir/6_final.spef

@@ -21,10 +21,13 @@ global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $pkx::reports/5_1_groute.congestion.rpt
 
 # REPAIR
+# Fanout limit, margins and hold cells as after the clock tree.
 estimate_parasitics -global_routing
-repair_design
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -skip_last_gasp
-repair_timing -hold -hold_margin 10
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $pkx::reports/5_1_groute.repair_congestion.rpt

@@ -7,10 +7,9 @@ set corner $::env(REPORT_CORNER)
 set mode $::env(SIGNOFF_MODE)
 set name 6_final_${mode}_$corner
 
-# Parasitics come from extraction, so they are read before the constraints
-# set the port loads.
+# The parasitics are read before the constraints set the port loads.
 pkx::open_stage 6_final $corner
-extract_parasitics -ext_model_file $pkx::platform/rcx_patterns.rules
+read_spef $pkx::block_dir/6_final.spef
 set ::clock_tree_built 1
 pkx::read_constraints $sdc
 
