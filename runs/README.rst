@@ -81,12 +81,12 @@ stage was not reached.
      - -
      - -
    * - `r07 <r07_tile_route_w5.rst>`_
-     - 7ca5abb
+     - d4c2770
      - pkx_tile, W = 5
-     - detailed routing, GDS
-     - +241.8 (SS)
+     - routing, GDS, full sign-off
+     - +62.1 (SS)
      - 0
-     - -2.2 (FF), +12.3 (SS)
+     - +11.0 (FF), +37.5 (SS)
      - 0
      - 0
-     - 4,558 placed
+     - 4,996

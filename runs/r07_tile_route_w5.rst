@@ -1,35 +1,53 @@
-r07: tile through routing and GDS at W = 5
-==========================================
+r07: tile through routing, GDS and a full sign-off run at W = 5
+===============================================================
 
-``make tile-gds tile-report`` on the flow of commit 7ca5abb, in a build
-folder of its own, 6 threads for detailed routing: chains stitched by
-location after placement, the clock tree, repair at SS and FF, global and
-detailed routing on M1 to M6, fill and GDS. Timing is from extracted
-parasitics, one session a corner, in functional mode.
+``make tile-gds tile-report`` in a build folder of its own (6 threads for
+detailed routing), then ``signoff run signoff/pkx_tile.toml`` on the
+result, with the flow of commit d4c2770. The chains were stitched by location after placement, and then the
+clock tree was built. Setup and hold were repaired at SS and FF. The tile
+was routed globally and in detail on M1 to M6, filled and streamed to GDS.
 
-========================  ===========================================
-figure                    value
-========================  ===========================================
-insertion, SS             172.2 to 174.6 ps (2.5 ps spread)
-insertion, TT / FF        128.5 to 132.5 ps / 105.6 to 112.2 ps
-clock slew at registers   18.0 ps at SS, 13.8 ps at TT
-setup WNS (SS / TT / FF)  +241.8 / +465.5 / +588.2 ps, TNS 0
-hold WNS (SS / TT / FF)   +12.3 / +6.5 / -2.2 ps, 5 endpoints at FF
-router violations         0 (2 at the 90% pass, cleared)
-antenna                   0 net, 0 pin violations
-stage times               tree 31 s, repair 62 s, global route 55 s,
-                          detailed route 1,259 s, final 23 s, GDS 5 s
-========================  ===========================================
+The first report of this run timed the routed tile without parasitics:
+it extracted them but never read them back, and gave 174 ps of
+insertion, +242 ps setup at SS and -2.2 ps hold at FF. Those figures
+were wrong. The final stage now writes 6_final.spef, and the reports and
+views read it. The flow's report then agrees with sign-off to 0.1 ps.
 
-The tree is inside the planned 200 ps with far less than the 25 ps of
-spread. Setup has ample margin at every corner after the tree.
+========================  ============================================
+figure (sign-off)         value
+========================  ============================================
+setup (SS / TT / FF)      +62.1 / +332 / +479 ps, TNS 0
+hold (SS / TT / FF)       +37.5 / +26.3 / +11.0 ps
+insertion, SS             mean 195 ps, skew 24.1 ps
+clock slew at TT          23.9 ps (limit 60)
+port skew                 12 ps at most
+placed cells              34,057 (30,199 after placement)
+cell area                 4,996 um2, 63.7% with taps
+routing                   0 router violations, 0 opens, 0 shorts
+DRC                       pass (36 of 91 windows, as the deck samples)
+LVS                       pass
+power                     17.7 mW on the workload
+IR drop                   0.37% (limit 0.5%)
+chains                    8 of 572 or 573 flops, all on clk
+========================  ============================================
 
-Open:
+The repair got there in three steps:
 
-* Five hold endpoints miss by up to 2.2 ps at FF (-8.7 ps in total). The
-  repair ran at SS and FF in one session, and the fast corner read alone
-  is slightly worse. The fix is an ECO round on the routed database with
-  the fast corner loaded alone, and a few picoseconds more hold margin,
-  since flat timing at the top reads tile hold 4 to 6 ps worse.
-* The full sign-off of the routed tile was started and had not finished
-  at the time of this record.
+* The hold margin was raised from 10 to 20 ps. With 10, sign-off read
+  only +3 ps at FF.
+* Hold repair used HB4xp67 delay cells (3,340), which are freed for that
+  step alone.
+* Repair used a fanout limit of 32. Without it, 140 ``scan_en`` pins sat
+  on one buffer, and that net's slew failed at FF.
+
+Detailed routing took 1,142 s, and a whole run from stitching to GDS
+about 26 minutes. The full sign-off run took about 10 minutes.
+
+Verdict: SIGNOFF FAIL. 25 checks pass, and two items are open:
+
+* coverage: 87.2% of lines and 88.6% of branches, against 90%;
+* record: runs/signoff.csv has no row for the tile yet.
+
+Open as well: hold cells and clock and fanout buffers added 3,858 cells,
+the skew leaves about 1 ps of the 25 ps spread budget, and no scan-shift
+simulation of the chains exists yet.

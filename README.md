@@ -28,7 +28,7 @@ the tile's views at the top are estimates from its placed database.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | clock, tile | 1.0 GHz at SS (placed WNS of -50 ps or better) | WNS +14.0 ps, TNS 0 placed; +149 ps register to register in functional mode | r04, b20afdd |
-| routed tile | setup and hold at SS and FF | setup +241.8 ps at SS; hold +12.3 ps at SS, -2.2 ps at FF (5 endpoints); 0 router violations, 0 antenna | r07, 7ca5abb |
+| routed tile | setup and hold at SS and FF | setup +62.1 ps at SS; hold +37.5 ps at SS, +11.0 ps at FF; 0 router violations; DRC, LVS and IR drop (0.37%) pass | r07, d4c2770 |
 | clock, top | 1.0 GHz at SS (placed WNS of -50 ps or better) | WNS +16.6 ps, TNS 0 placed; -245 ps at the first global route | r05, a7da0dd |
 | throughput | 32 pixels a cycle | `pixels_per_cycle` 32 | r06, e8fd8b2 |
 | drain | 256 cycles a packet | `drain_cycles` 256 | r06, e8fd8b2 |
@@ -40,7 +40,7 @@ the tile's views at the top are estimates from its placed database.
 | SLVT share | at most 32% a level | tile 0.1%, top 0.04% | r04, r05 |
 | slice placement | 90% within 2 um | 3,180 of 3,180 (100%) | r04 |
 | scan | chains of at most 700 flops | all flops are scan flops; tile 4,579 flops for 8 chains; chains stitched in the top's flow, not yet in the tile's | r04, r05 |
-| insertion delay, skew | at most 595 ps, 100 ps (about 200 ps in the tile, 25 ps spread) | tile alone: 172 to 175 ps at SS, 2.5 ps spread; the top's tree is not built | r07, 7ca5abb |
+| insertion delay, skew | at most 595 ps, 100 ps (about 200 ps in the tile, 25 ps spread) | tile alone: mean 195 ps at SS, 24.1 ps skew; the top's tree is not built | r07, d4c2770 |
 | IR drop | 3% a rail (0.5% tile, 2.5% top) | not run | |
 | sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants (30 of 30, 19 of 20) pass at both levels; early sign-off passes at both levels; the full run has not been made | r06, e8fd8b2 |
 
@@ -56,16 +56,17 @@ Closed:
   (r01).
 - Both levels through placement at 1.0 GHz within the target, with the
   tile's floorplan check and the early sign-off of both levels in CI.
-- The tile through clock tree, routing and GDS with setup met at every
-  corner and no router or antenna violation (r07).
+- The tile through clock tree, routing and GDS, with setup and hold met at
+  SS, TT and FF, and DRC, LVS and IR drop passing at sign-off (r07).
 
 Open:
 
 - The top's first global route misses timing by 245 ps (r05): line-buffer
   read registers must be placed beside their macros, and the per-column
   spine registers kept apart in synthesis.
-- The routed tile misses hold at FF by up to 2.2 ps on five endpoints
-  (r07), to be mended by an ECO round on the routed database.
+- The tile's full sign-off run (r07) fails on coverage (87.2% of lines,
+  88.6% of branches, against 90%) and on a missing runs/signoff.csv row.
+  Every other check passes.
 - The top's clock tree, routing and GDS, the full sign-off at both
   levels, and the top's IR-drop run with the bump feed points and the
   tiles' current (DR-8, DR-12).
