@@ -37,3 +37,12 @@ input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[coverage.exclude]]
+module = "pkx_lane_pkg"
+reason = "constant functions that build the coefficient and seed tables, evaluated only at elaboration"
+
+[[coverage.exclude]]
+module = "pkx_lane_multiplier"
+text = ["end else if (above_limit) begin"]
+reason = "the specification's Offset, amplitude and width section shows amplitudes of 8 to 186 at W = 5, so the clamp to 255 only guards the format"
