@@ -24,7 +24,7 @@ module pkx_spine_column
   // DRAIN
   input  logic                                         drain_read,
   input  logic [GROUP_BITS-1:0]                        drain_group,
-  output logic                                         drain_served,
+  output logic                                         drain_served,   // a cycle ahead of drain_data
   output logic [BEAT_BITS-1:0]                         drain_data,
 
   // TILES, NORTH FIRST
@@ -59,7 +59,7 @@ module pkx_spine_column
     logic [1:0]                         win_valid;
     logic [1:0]                         read_valid;
     logic [1:0][GROUP_BITS-1:0]         read_group;
-    logic [2:0]                         served;         // drain read taken, up to the data register
+    logic [1:0]                         served;         // drain read taken, up to the macro data
     logic [1:0][STATE_BITS-1:0]         read_data;
     logic [1:0]                         write_valid;
     logic [1:0][GROUP_BITS-1:0]         write_group;
@@ -151,7 +151,7 @@ module pkx_spine_column
     end
     v.read_valid = read_valid;
     v.read_group = read_group;
-    v.served = {r.served[1:0], drain_read & ~lanes_read};
+    v.served = {r.served[0], drain_read & ~lanes_read};
     v.read_data = macro_data;
 
     // STATE WRITE
@@ -262,7 +262,9 @@ module pkx_spine_column
   );
 
   // OUTPUTS
-  assign drain_served = r.served[2];
+  // The drain registers the served flags beside its return multiplexer, so
+  // they leave a cycle ahead of the data.
+  assign drain_served = r.served[1];
   assign drain_data = r.read_data;
   assign tile_rst_n = r.tile_reset_n;
   assign win_valid = r.win_valid;

@@ -102,12 +102,11 @@ module pkx_top
   logic [TILES-1:0][STATE_BITS-1:0]  st_wr_data;
   logic [TILES-1:0][31:0]            cfg_limits;
 
-  // The tiles run in lockstep, so only the write tag of tile 0 is read. The
-  // tile chains are joined to scan_out when the chains are stitched.
+  // The tiles run in lockstep, so only the write tag of tile 0 is read.
   /* verilator lint_off UNUSEDSIGNAL */
   logic [TILES-1:0]                        st_wr_tag;
-  logic [TILES-1:0][TILE_SCAN_CHAINS-1:0]  tile_scan_out;
   /* verilator lint_on UNUSEDSIGNAL */
+  logic [TILES-1:0][TILE_SCAN_CHAINS-1:0]  tile_scan_out;
 
   // RECORDS AND DRAIN
   logic                                    landed_valid;
@@ -603,8 +602,8 @@ module pkx_top
   );
 
   // SCAN
-  // The chains are stitched after placement. Until then scan_out is tied low
-  // and the top's own chain inputs are unread.
-  assign scan_out = '0;
+  // The top's own chains are stitched after placement. Until then their
+  // outputs are tied low and their inputs are unread.
+  assign scan_out = {tile_scan_out, {TOP_SCAN_CHAINS{1'b0}}};
 
 endmodule
