@@ -1,4 +1,4 @@
-include = "signoff/pkx_top.limits.toml"
+include = ["signoff/pkx_top.limits.toml", "signoff/pkx_top.bumps.toml"]
 design = "designs/pkx_top.json"
 related_clocks = [["clk", "s_axil_aclk"]]
 

@@ -28,56 +28,14 @@ foreach layer $strap_layers {
 }
 
 # BUMP LAYERS
-# M9 runs north over the line-buffer columns and M8 east over their rows
-# at half the pitch used elsewhere, because the line buffers draw about
-# 1.9 W/mm2. Each stretch of straps is laid out from its own start, and
-# the 3 um step keeps the wide-metal spacing of 1.0 um.
-proc strap_spans {low high fine_spans coarse fine} {
-  set spans {}
-  set position $low
-  foreach span [lsort -real -index 0 $fine_spans] {
-    lassign $span start end
-    set count [expr {int(floor(($start - $position) / $coarse))}]
-    if {$count > 0} {
-      lappend spans [list $position $coarse $count]
-      set position [expr {$position + $count * $coarse}]
-    }
-    set count [expr {int(ceil(($end - $position) / $fine))}]
-    lappend spans [list $position $fine $count]
-    set position [expr {$position + $count * $fine}]
-  }
-  set count [expr {int(floor(($high - $position) / $coarse))}]
-  if {$count > 0} {
-    lappend spans [list $position $coarse $count]
-  }
-  return $spans
-}
-
-# Offsets count from the core's lower left corner.
-set core [$block getCoreArea]
-set core_x [ord::dbu_to_microns [$core xMin]]
-set core_y [ord::dbu_to_microns [$core yMin]]
-set buffer_columns {}
-set buffer_rows {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "fakeram7_64x256"} continue
-  set box [$inst getBBox]
-  lappend buffer_columns [list \
-    [expr {[ord::dbu_to_microns [$box xMin]] - $core_x}] \
-    [expr {[ord::dbu_to_microns [$box xMax]] - $core_x}]]
-  set buffer_rows [list [list \
-    [expr {[ord::dbu_to_microns [$box yMin]] - $core_y}] \
-    [expr {[ord::dbu_to_microns [$box yMax]] - $core_y}]]]
-}
-
-foreach {layer length fine_spans} [list \
-  M8 [ord::dbu_to_microns [$core dy]] $buffer_rows \
-  M9 [ord::dbu_to_microns [$core dx]] $buffer_columns] {
-  foreach span [strap_spans 0 [expr {$length - $bump_strap_width}] $fine_spans $coarse_strap_pitch $fine_strap_pitch] {
-    lassign $span start pitch count
-    add_pdn_stripe -grid core -layer $layer -width $bump_strap_width \
-      -spacing [expr {$pitch / 2 - $bump_strap_width}] -pitch $pitch -offset $start -number_of_straps $count
-  }
+# M9 runs north and M8 east, 1.6 um wide at a 6 um pitch for a VDD and VSS
+# pair. The line buffers draw about 1.9 W/mm2, and no signal uses M8 or M9,
+# so the fine pitch costs no routing. It also puts straps of both nets
+# under every 16 um bump pad.
+foreach layer $bump_layers {
+  add_pdn_stripe -grid core -layer $layer -width $bump_strap_width \
+    -spacing [expr {$bump_strap_pitch / 2 - $bump_strap_width}] -pitch $bump_strap_pitch \
+    -offset $bump_strap_offset
 }
 
 add_pdn_connect -grid core -layers {M1 M2}

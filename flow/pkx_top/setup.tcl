@@ -51,8 +51,8 @@ set strap_pitch {M5 5.4 M6 5.4 M7 10.8}
 set strap_offset {M5 0.3 M6 0.513 M7 2.0}
 set bump_layers {M8 M9}
 set bump_strap_width 1.6
-set coarse_strap_pitch 12.0         ;# M8 and M9, a VDD and VSS pair
-set fine_strap_pitch 6.0            ;# over the line buffers
+set bump_strap_pitch 6.0            ;# M8 and M9, a VDD and VSS pair
+set bump_strap_offset 1.0
 
 # SCAN
 set scan_chains 14

@@ -42,6 +42,14 @@ read_slang -j $threads -D SYNTHESIS --keep-hierarchy --top $design {*}$::env(RTL
 setattr -unset init
 hierarchy -check -top $design
 
+# KEPT COPIES
+# Registers that the RTL copies on purpose, one set for each spine column
+# and tile, are kept apart. Merged, one flop would drive every column.
+foreach module [expr {[info exists ::env(SYNTH_KEEP_MODULES)] ? $::env(SYNTH_KEEP_MODULES) : ""}] {
+  select -assert-min 1 $module/t:\$dff
+  setattr -set keep 1 $module/t:\$dff
+}
+
 # COARSE
 synth -top $design -booth -run :fine
 opt -purge
