@@ -1,6 +1,6 @@
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
-source flow/pkx_tile/setup.tcl
+source flow/$::env(BLOCK)/setup.tcl
 
 pkx::open_stage 5_1_groute ""
 pkx::set_routing $min_routing_layer $max_routing_layer $min_clock_layer $layer_adjustment

@@ -22,10 +22,16 @@ $(eval $(call content_stamp,$(TOP_DIR)/stamps/global_place.md5,flow/scan/scan_st
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/repair.md5,flow/pkx_top/repair.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/detail_place.md5,flow/pkx_top/detail_place.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/global_route.md5,flow/pkx_top/global_route.tcl flow/pkx_top/congestion_picture.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/clock.md5,flow/pkx_top/clock.tcl flow/pkx_top/clock_sinks.tcl flow/lib/closure.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/clock_repair.md5,flow/pkx_top/clock_repair.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/groute.md5,flow/pkx_top/groute.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/route.md5,flow/lib/route.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/final.md5,flow/lib/final.tcl))
 
 $(TOP_DIR)/stamps/views.md5: | $(TILE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-groute top-picture
+.PHONY: top-cts top-route-global top-route top-final top-gds
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
@@ -33,6 +39,11 @@ top-global-place: $(TOP_DIR)/3_1_gplace.odb
 top-place: $(TOP_DIR)/3_place.odb
 top-groute: $(TOP_DIR)/3_groute.odb
 top-picture: $(TOP_DIR)/3_place.png
+top-cts: $(TOP_DIR)/4_cts.odb
+top-route-global: $(TOP_DIR)/5_1_groute.odb
+top-route: $(TOP_DIR)/5_route.odb
+top-final: $(TOP_DIR)/6_final.odb
+top-gds: $(TOP_DIR)/6_final.gds
 
 # The tiles are hardened, so the top's synthesis keeps pkx_tile as a black
 # box and maps only the top's own logic.
@@ -41,7 +52,7 @@ $(TOP_DIR)/1_synth.v: $(TOP_DIR)/stamps/rtl.md5 $(TOP_DIR)/stamps/synth.md5 | $(
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@start=$$(date +%s); \
 	DESIGN=$(TOP) RTL_FILES="--blackboxed-module $(TILE) $(TOP_RTL)" MACRO_LIBS="$(TOP_MACRO_LIBS)" \
-	  SYNTH_NETLIST=$@ REPORT_DIR=$(TOP_DIR)/reports CLOCK_PERIOD_PS=1000 \
+	  SYNTH_NETLIST=$@ REPORT_DIR=$(TOP_DIR)/reports CLOCK_PERIOD_PS=1000 SYNTH_KEEP_MODULES=pkx_spine_column* \
 	  $(YOSYS) -c flow/synth/synth.tcl > $(TOP_DIR)/logs/1_synth.log 2>&1 \
 	  || { tail -n 30 $(TOP_DIR)/logs/1_synth.log; exit 1; }; \
 	echo "1_synth $$(( $$(date +%s) - start ))" >> $(TOP_DIR)/reports/stage_seconds.txt
@@ -65,6 +76,43 @@ $(TOP_DIR)/3_place.odb: $(TOP_DIR)/3_2_repair.odb $(TOP_DIR)/stamps/detail_place
 $(TOP_DIR)/3_groute.odb: $(TOP_DIR)/3_place.odb $(TOP_DIR)/stamps/global_route.md5
 	$(call openroad_stage,$(TOP),$(TOP_DIR),3_groute,flow/pkx_top/global_route.tcl)
 
+# CLOCK TREE AND ROUTING
+$(TOP_DIR)/4_1_cts.odb: $(TOP_DIR)/3_place.odb $(TOP_DIR)/stamps/clock.md5
+	$(call openroad_stage,$(TOP),$(TOP_DIR),4_1_cts,flow/pkx_top/clock.tcl)
+
+$(TOP_DIR)/4_cts.odb: $(TOP_DIR)/4_1_cts.odb $(TOP_DIR)/stamps/clock_repair.md5
+	$(call openroad_stage,$(TOP),$(TOP_DIR),4_cts,flow/pkx_top/clock_repair.tcl)
+
+$(TOP_DIR)/5_1_groute.odb: $(TOP_DIR)/4_cts.odb $(TOP_DIR)/stamps/groute.md5
+	$(call openroad_stage,$(TOP),$(TOP_DIR),5_1_groute,flow/pkx_top/groute.tcl)
+
+# Detailed routing is most of the top's run time, so it takes more threads.
+TOP_ROUTE_THREADS ?= 8
+$(TOP_DIR)/5_route.odb: NUM_THREADS := $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/5_route.odb: OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_groute.odb $(TOP_DIR)/stamps/route.md5
+	$(call openroad_stage,$(TOP),$(TOP_DIR),5_route,flow/lib/route.tcl)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/stamps/final.md5
+	$(call openroad_stage,$(TOP),$(TOP_DIR),6_final,flow/lib/final.tcl)
+
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
+
+# The SRAMs have no layout of their own, and the tiles come from the
+# tile's GDS.
+TOP_GDS_LEFS := $(TILE_GDS_LEFS) $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
+  $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef $(TILE_DIR)/$(TILE).lef
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.gds flow/lib/stream_gds.py
+	@start=$$(date +%s); \
+	klayout -zz -rd design=$(TOP) -rd def_file=$(TOP_DIR)/6_final.def -rd out_file=$@.partial \
+	  -rd tech_file=$(PLATFORM_DIR)/KLayout/asap7.lyt -rd lef_files="$(TOP_GDS_LEFS)" \
+	  -rd gds_files="$(TILE_GDS_CELLS) $(TILE_DIR)/6_final.gds" -rd allow_empty='fake.*' \
+	  -r flow/lib/stream_gds.py > $(TOP_DIR)/logs/6_gds.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/logs/6_gds.log; exit 1; }; \
+	mv $@.partial $@; \
+	echo "6_gds $$(( $$(date +%s) - start ))" >> $(TOP_DIR)/reports/stage_seconds.txt
+	@tail -n 1 $(TOP_DIR)/logs/6_gds.log
+
 $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/lib/picture.tcl flow/lib/picture_view.tcl
 	PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_UM_PER_PIXEL=0.25 \
 	  $(OPENROAD) flow/lib/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
@@ -74,3 +122,22 @@ $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/lib/picture.tcl flow/lib/pic
 top-check-floorplan: $(TOP_DIR)/3_place.odb
 	CHECK_DB=$< CHECK_SETTINGS=flow/$(TOP)/setup.tcl CHECK_TARGETS=flow/$(TOP)/targets.tcl \
 	  $(CHECK_FLOORPLAN) 2>&1 | tee $(TOP_DIR)/reports/check_floorplan.txt | grep -E '^(PASS|FAIL|NOTE|checked)'
+
+# BUMPS
+# The IR-drop feed points follow the M9 straps, so they are written from
+# the grid and committed with the sign-off configuration. top-bumps-check
+# fails when the committed copy no longer matches the grid.
+TOP_BUMPS := signoff/$(TOP).bumps.toml
+.PHONY: top-bumps top-bumps-check
+$(TOP_DIR)/bumps.toml: $(TOP_DIR)/2_pdn.odb flow/pkx_top/bumps.tcl
+	BLOCK=$(TOP) BLOCK_DIR=$(TOP_DIR) BUMPS_TOML=$@ \
+	  $(OPENROAD) flow/pkx_top/bumps.tcl > $(TOP_DIR)/logs/bumps.log 2>&1 \
+	  || { tail -n 20 $(TOP_DIR)/logs/bumps.log; exit 1; }
+	@grep '^bumps:' $(TOP_DIR)/logs/bumps.log
+
+top-bumps: $(TOP_DIR)/bumps.toml
+	cp $< $(TOP_BUMPS)
+
+top-bumps-check: $(TOP_DIR)/bumps.toml
+	@cmp -s $< $(TOP_BUMPS) || { echo "$(TOP_BUMPS) differs from the grid's feed points, run make top-bumps"; exit 1; }
+	@echo "$(TOP_BUMPS) matches the grid"

@@ -1,0 +1,64 @@
+source flow/lib/platform.tcl
+source flow/lib/stage.tcl
+source flow/lib/closure.tcl
+source flow/pkx_top/setup.tcl
+
+pkx::open_stage 4_cts ""
+source $pkx::platform/liberty_suppressions.tcl
+define_corners SS FF
+foreach corner {SS FF} {
+  foreach lib [concat [pkx::liberty_files $corner] [dict get $macro_libs $corner]] {
+    read_liberty -corner $corner $lib
+  }
+}
+pkx::setup_tools
+pkx::set_wire_models
+pkx::set_routing $min_routing_layer $max_routing_layer $min_clock_layer $layer_adjustment
+pkx::read_tree_constraints $sdc $scan_enable
+
+# GLOBAL ROUTE
+# M2 and M3 keep more room for pin access at the SRAM edges and in the
+# channels, where the cells of the spine are densest.
+foreach {layer adjustment} {M2 0.5 M3 0.35} {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -congestion_iterations 30 -verbose \
+  -congestion_report_file $pkx::reports/5_1_groute.congestion.rpt
+
+# REPAIR
+# Fanout limit, margins and hold cells as after the clock tree. Long wires
+# got their repeaters then: with a wire length limit here, repair_design
+# ran for over 15 minutes on global-route parasitics without finishing
+# its first pass.
+estimate_parasitics -global_routing
+set_max_fanout 32 [current_design]
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
+unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+repair_timing -hold -hold_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $pkx::reports/5_1_groute.repair_congestion.rpt
+
+# FILL
+# As in the tile: rows are filled before detailed routing, each flavour
+# with its own fill.
+set fill_cells {}
+foreach tag {L R SL} {
+  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${cell}_ASAP7_75t_$tag
+  }
+}
+filler_placement -prefix FILL_ $fill_cells
+utl::teeStringBegin
+set status [catch {check_placement -verbose} result]
+set messages [utl::teeStringEnd]
+if {$status} { pkx::fail "check_placement: $result" }
+
+# CHECKS
+global_connect
+estimate_parasitics -global_routing
+pkx::require_constrained
+pkx::timing_summary $pkx::reports/5_1_groute.timing.rpt
+pkx::report_stage 5_1_groute
+pkx::save_stage 5_1_groute
