@@ -117,8 +117,8 @@ $(eval $(call content_stamp,$(TILE_DIR)/stamps/stitch.md5,flow/scan/scan_stitch.
 $(eval $(call content_stamp,$(TILE_DIR)/stamps/clock.md5,flow/lib/closure.tcl flow/pkx_tile/clock.tcl))
 $(eval $(call content_stamp,$(TILE_DIR)/stamps/clock_repair.md5,flow/pkx_tile/clock_repair.tcl))
 $(eval $(call content_stamp,$(TILE_DIR)/stamps/global_route.md5,flow/pkx_tile/groute.tcl))
-$(eval $(call content_stamp,$(TILE_DIR)/stamps/route.md5,flow/pkx_tile/route.tcl))
-$(eval $(call content_stamp,$(TILE_DIR)/stamps/final.md5,flow/pkx_tile/final.tcl))
+$(eval $(call content_stamp,$(TILE_DIR)/stamps/route.md5,flow/lib/route.tcl))
+$(eval $(call content_stamp,$(TILE_DIR)/stamps/final.md5,flow/lib/final.tcl))
 
 .PHONY: tile-stitch tile-cts tile-groute tile-route tile-final tile-gds tile-report tile-final-views
 tile-stitch: $(TILE_DIR)/3_3_stitch.odb
@@ -146,10 +146,10 @@ $(TILE_DIR)/5_1_groute.odb: $(TILE_DIR)/4_cts.odb $(TILE_DIR)/stamps/global_rout
 $(TILE_DIR)/5_route.odb: NUM_THREADS := $(TILE_ROUTE_THREADS)
 $(TILE_DIR)/5_route.odb: OPENROAD := openroad -no_init -no_splash -exit -threads $(TILE_ROUTE_THREADS)
 $(TILE_DIR)/5_route.odb: $(TILE_DIR)/5_1_groute.odb $(TILE_DIR)/stamps/route.md5
-	$(call openroad_stage,$(TILE),$(TILE_DIR),5_route,flow/pkx_tile/route.tcl)
+	$(call openroad_stage,$(TILE),$(TILE_DIR),5_route,flow/lib/route.tcl)
 
 $(TILE_DIR)/6_final.odb: $(TILE_DIR)/5_route.odb $(TILE_DIR)/stamps/final.md5
-	$(call openroad_stage,$(TILE),$(TILE_DIR),6_final,flow/pkx_tile/final.tcl)
+	$(call openroad_stage,$(TILE),$(TILE_DIR),6_final,flow/lib/final.tcl)
 
 $(TILE_DIR)/6_final.def $(TILE_DIR)/6_final.v $(TILE_DIR)/6_final.spef: $(TILE_DIR)/6_final.odb
 
@@ -223,19 +223,32 @@ ci-tile-place:
 
 -include flow/pkx_top/rules.mk
 
+# OWN CHECKS
+-include checks/*.mk
+
 # CI
-# Every landing: the lock, the design description and the bench at both
-# levels, the tile through placement with its floorplan check, and the
-# early sign-off of each level's constraints.
+# Every landing: the lock, the design description, the bench, mutants and
+# coverage at both levels, the tile through placement with its floorplan
+# check, the reset simulation, and the early sign-off of each level's
+# constraints. The two bench runs and the tile's placement run side by
+# side, four, four and eight threads.
 SIGNOFF := signoff run
 CI_DIR := $(BUILD)/ci
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,mutants,coverage
 
-.PHONY: ci ci-bench ci-early
-ci: ci-bench ci-tile-place ci-early
+.PHONY: ci ci-bench ci-bench-tile ci-bench-top ci-early
+ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory -j 3 ci-bench-tile ci-bench-top ci-tile-place; \
+	$(MAKE) --no-print-directory check-reset check-reset-fails ci-early; \
+	echo "ci took $$(( $$(date +%s) - start )) s"
 
-ci-bench:
+ci-bench: ci-bench-tile ci-bench-top
+
+ci-bench-tile:
 	$(SIGNOFF) signoff/pkx_tile.toml --only $(CI_CHECKS) -j 4 --out $(CI_DIR)/pkx_tile-bench
+
+ci-bench-top:
 	$(SIGNOFF) signoff/pkx_top.toml --only $(CI_CHECKS) -j 4 --out $(CI_DIR)/pkx_top-bench
 
 ci-early: $(TILE_DIR)/3_place.odb top-synth
@@ -250,3 +263,35 @@ tile-picture: $(TILE_DIR)/3_place.png
 $(TILE_DIR)/3_place.png: $(TILE_DIR)/3_place.odb flow/lib/picture.tcl flow/lib/picture_view.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_UM_PER_PIXEL=0.1 \
 	  $(OPENROAD) flow/lib/picture.tcl > $(TILE_DIR)/logs/picture.log 2>&1
+
+# SIGN-OFF
+# Every level from the committed files to GDS, the sign-off command at
+# both levels and the own checks. Every step runs, and the target fails
+# when any of them failed. Only a verdict of SIGNOFF PASS counts as a pass.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
+OWN_CHECKS := tile-check-floorplan check-floorplan-fails check-floorplan-top check-floorplan-top-fails \
+  check-floorplan-routed top-bumps-check check-flat-timing check-flat-timing-fails \
+  check-scan-tile check-scan-top check-scan-fails check-reset check-reset-fails \
+  check-state-latency check-state-latency-fails
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory tile-gds tile-final-views
+	$(MAKE) --no-print-directory top-gds
+	@mkdir -p $(BUILD)/signoff
+	@: > $(SIGNOFF_SUMMARY); failed=0; \
+	for level in $(TILE) $(TOP); do \
+	  $(SIGNOFF) signoff/$$level.toml --record -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD)/signoff/$$level.log || true; \
+	  verdict=$$(grep -E '^SIGNOFF ' $(BUILD)/signoff/$$level.log | tail -n 1); \
+	  echo "$${verdict:-SIGNOFF ERROR $$level (no verdict)}" >> $(SIGNOFF_SUMMARY); \
+	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1; then \
+	    echo "PASS $$check" >> $(SIGNOFF_SUMMARY); \
+	  else \
+	    echo "FAIL $$check (see $(BUILD)/signoff/$$check.log)" >> $(SIGNOFF_SUMMARY); failed=1; \
+	  fi; \
+	done; \
+	cat $(SIGNOFF_SUMMARY); exit $$failed
