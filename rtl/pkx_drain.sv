@@ -94,6 +94,7 @@ module pkx_drain
     logic transfer;
     logic issue;
     logic served;
+    logic [SPINE_COLUMNS-1:0] served_columns;
     logic missed;
     logic [GROUPS-1:0] groups;
     logic [GROUPS-1:0] clobbered;
@@ -160,13 +161,14 @@ module pkx_drain
     v.return_served = column_served;
 
     // RETURN
-    served = |r.return_served;
+    served_columns = r.return_served;
+    served = |served_columns;
     missed = r.return_marked & ~(served & r.return_clean);
     entry_in.last = r.return_last;
     entry_in.user = r.errored | missed;
     entry_in.data = '0;
     for (int index = 0; index < SPINE_COLUMNS; index++) begin
-      if (r.return_served[index] && r.return_marked && r.return_clean) begin
+      if (served_columns[index] && r.return_marked && r.return_clean) begin
         entry_in.data = entry_in.data | column_data[index];
       end
     end

@@ -21,7 +21,7 @@ module pkx_drain
   // STATE READS
   output logic [SPINE_COLUMNS-1:0]                read_column,
   output logic [GROUP_BITS-1:0]                   read_group,
-  input  logic [SPINE_COLUMNS-1:0]                column_served,
+  input  logic [SPINE_COLUMNS-1:0]                column_served, // a cycle ahead of column_data
   input  logic [SPINE_COLUMNS-1:0][BEAT_BITS-1:0] column_data,
 
   // RESULT STREAM
@@ -67,6 +67,7 @@ module pkx_drain
     logic                       return_marked;
     logic                       return_clean;
     logic                       return_last;
+    logic [SPINE_COLUMNS-1:0]   return_served;
     // PACKER
     logic [POINTER_BITS-1:0]    write_pointer;
     logic [POINTER_BITS-1:0]    read_pointer;
@@ -93,6 +94,7 @@ module pkx_drain
     logic transfer;
     logic issue;
     logic served;
+    logic [SPINE_COLUMNS-1:0] served_columns;
     logic missed;
     logic [GROUPS-1:0] groups;
     logic [GROUPS-1:0] clobbered;
@@ -156,15 +158,17 @@ module pkx_drain
     v.return_marked = groups[r.request_group[2]];
     v.return_clean = ~clobbered[r.request_group[2]];
     v.return_last = r.request_last[2];
+    v.return_served = column_served;
 
     // RETURN
-    served = |column_served;
+    served_columns = r.return_served;
+    served = |served_columns;
     missed = r.return_marked & ~(served & r.return_clean);
     entry_in.last = r.return_last;
     entry_in.user = r.errored | missed;
     entry_in.data = '0;
     for (int index = 0; index < SPINE_COLUMNS; index++) begin
-      if (column_served[index] && r.return_marked && r.return_clean) begin
+      if (served_columns[index] && r.return_marked && r.return_clean) begin
         entry_in.data = entry_in.data | column_data[index];
       end
     end
