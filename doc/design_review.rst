@@ -96,7 +96,8 @@ Findings
      - serious
      - The limit is split 0.5% in the tile and 2.5% at the top. Each bump is
        given as the points where M9 straps pass under its 16 um pad, and the
-       M8 and M9 pitch is tightened over the line-buffer columns.
+       M8 and M9 straps run at a 6 um pitch over the whole top, which also
+       puts straps of both rails under every pad.
      - Top IR-drop run with the bump sources and the drop map over spine
        columns 0 to 2; tile IR-drop run against 0.5%.
    * - DR-9

@@ -357,7 +357,17 @@ Full scan uses our own replacement and stitching scripts, since the flow's
 ``scan_replace`` fails on ASAP7. Chains hold at most 700 flops, stay in one
 clock domain and are stitched by location after global placement. The
 tile has 8 chains and the top 14 of its own, so ``scan_in`` and
-``scan_out`` of the top have 78 bits.
+``scan_out`` of the top have 78 bits. Bits 0 to 13 carry the top's chains,
+and bit ``14 + 8t + c`` carries chain ``c`` of tile ``t`` straight to the
+tile's ports.
+
+=========  ======  ==========================  ===========================
+level      chains  flops per chain             clock domains
+=========  ======  ==========================  ===========================
+tile       8       572 to 573 (4,579 flops)    ``clk``
+top        14      up to 649 (8,503 flops)     13 on ``clk``, 1 on
+                                               ``s_axil_aclk``
+=========  ======  ==========================  ===========================
 
 Size
 ----
@@ -464,5 +474,9 @@ activity comes from the testbench's sustained run at full pixel rate.
 
 The tiles hold most of the cells, so the top's IR-drop run applies each
 tile's own power from that workload at the tile's M6 supply pins, and the
-run is not valid when any tile draws no current. The M8 and M9 straps are
-sized from that map, with the pitch tightened over the line-buffer columns.
+run is not valid when any tile draws no current. Each rail has a 16 um
+bump every 50 um in both directions, VSS offset from VDD by half a pitch
+on the diagonal, and a bump feeds the grid only where M9 straps pass
+under its pad. The M8 and M9 straps are 1.6 um wide at a 6 um pitch for a
+VDD and VSS pair over the whole top. No signal uses those layers, and the
+pitch puts two or three straps of each rail under every pad.

@@ -1,6 +1,7 @@
 include = ["signoff/pkx_top.limits.toml", "signoff/pkx_top.bumps.toml"]
 design = "designs/pkx_top.json"
 related_clocks = [["clk", "s_axil_aclk"]]
+patience = 3
 
 [files]
 synth = "build/pkx_top/1_synth.v"
