@@ -257,12 +257,17 @@ ci-early: $(TILE_DIR)/3_place.odb top-synth
 
 # PICTURES
 # Layout pictures for the run records; runs/ keeps the committed copies.
-.PHONY: tile-picture
+.PHONY: tile-picture pictures
 tile-picture: $(TILE_DIR)/3_place.png
+pictures: $(TILE_DIR)/6_final.png $(TOP_DIR)/6_final.png
 
-$(TILE_DIR)/3_place.png: $(TILE_DIR)/3_place.odb flow/lib/picture.tcl flow/lib/picture_view.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_UM_PER_PIXEL=0.1 \
-	  $(OPENROAD) flow/lib/picture.tcl > $(TILE_DIR)/logs/picture.log 2>&1
+$(TILE_DIR)/%.png: $(TILE_DIR)/%.odb flow/lib/picture.tcl flow/lib/picture_view.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_UM_PER_PIXEL=0.2 \
+	  $(OPENROAD) flow/lib/picture.tcl > $(TILE_DIR)/logs/picture_$*.log 2>&1
+
+$(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb flow/lib/picture.tcl flow/lib/picture_view.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_UM_PER_PIXEL=0.3 \
+	  $(OPENROAD) flow/lib/picture.tcl > $(TOP_DIR)/logs/picture_6_final.log 2>&1
 
 # SIGN-OFF
 # Every level from the committed files to GDS, the sign-off command at

@@ -90,3 +90,23 @@ stage was not reached.
      - 0
      - 0
      - 4,996
+   * - `r08 <r08_tile_signoff_pass.rst>`_
+     - 1efb78d
+     - pkx_tile, W = 5
+     - full sign-off, SIGNOFF PASS
+     - +62.1 (SS)
+     - 0
+     - +11.0 (FF), +37.5 (SS)
+     - 0
+     - 0
+     - 4,996
+   * - `r09 <r09_top_route_w5.rst>`_
+     - 0175f98 (RTL 5549c73)
+     - pkx_top, W = 5
+     - routing, GDS, full sign-off before the ECO
+     - -33.7 (SS, scan inputs)
+     - -158
+     - -20.7 (FF)
+     - 0
+     - 0
+     - 86,359 (with tiles and macros)

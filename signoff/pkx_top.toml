@@ -30,6 +30,17 @@ lef = "build/pkx_tile/pkx_tile.lef"
 gds = "build/pkx_tile/6_final.gds"
 lib = { slow = "build/pkx_tile/pkx_tile_SS.lib", typical = "build/pkx_tile/pkx_tile_TT.lib", fast = "build/pkx_tile/pkx_tile_FF.lib" }
 
+# AXI4-LITE PORT
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "every response is OKAY or SLVERR, whose low bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot"]
+reason = "the registers are whole words and protection is not checked, as the interface notes state"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

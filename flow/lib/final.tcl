@@ -2,7 +2,9 @@ source flow/lib/platform.tcl
 source flow/lib/stage.tcl
 source flow/$::env(BLOCK)/setup.tcl
 
-pkx::open_stage 5_route ""
+# The top takes its ECO stage when there is one.
+set source_stage [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "5_route"}]
+pkx::open_stage $source_stage ""
 
 # PLACEMENT
 # The rows were filled before detailed routing, so every site is taken.
@@ -14,6 +16,23 @@ if {$status} { pkx::fail "check_placement: $result" }
 # SUPPLIES
 global_connect
 pkx::require_supplies $supply_nets
+
+# NAMES
+# A few repair and tree buffers share their name with a net, which the
+# Verilog and SPEF readers of sign-off refuse. Those cells are renamed.
+set block [ord::get_db_block]
+set renamed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$block findNet $name] eq "NULL"} continue
+  set suffix 0
+  while {[$block findNet ${name}_cell$suffix] ne "NULL" || [$block findInst ${name}_cell$suffix] ne "NULL"} {
+    incr suffix
+  }
+  $inst rename ${name}_cell$suffix
+  incr renamed
+}
+puts "final: $renamed cells renamed away from net names"
 
 # OUTPUTS
 # The database and DEF are written before the extraction, which drops the

@@ -27,11 +27,12 @@ $(eval $(call content_stamp,$(TOP_DIR)/stamps/clock_repair.md5,flow/pkx_top/cloc
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/groute.md5,flow/pkx_top/groute.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/route.md5,flow/lib/route.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/final.md5,flow/lib/final.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/eco.md5,flow/pkx_top/eco.tcl))
 
 $(TOP_DIR)/stamps/views.md5: | $(TILE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-groute top-picture
-.PHONY: top-cts top-route-global top-route top-final top-gds
+.PHONY: top-cts top-route-global top-route top-eco top-final top-gds
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
@@ -42,6 +43,7 @@ top-picture: $(TOP_DIR)/3_place.png
 top-cts: $(TOP_DIR)/4_cts.odb
 top-route-global: $(TOP_DIR)/5_1_groute.odb
 top-route: $(TOP_DIR)/5_route.odb
+top-eco: $(TOP_DIR)/5_2_eco.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 
@@ -93,8 +95,17 @@ $(TOP_DIR)/5_route.odb: OPENROAD := openroad -no_init -no_splash -exit -threads 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_groute.odb $(TOP_DIR)/stamps/route.md5
 	$(call openroad_stage,$(TOP),$(TOP_DIR),5_route,flow/lib/route.tcl)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/stamps/final.md5
-	$(call openroad_stage,$(TOP),$(TOP_DIR),6_final,flow/lib/final.tcl)
+# ECO
+# The last setup and hold misses are repaired on the routed database, with
+# extracted parasitics, and only the nets of new, resized or moved cells
+# are routed again.
+$(TOP_DIR)/5_2_eco.odb: NUM_THREADS := $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/5_2_eco.odb: OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/stamps/eco.md5
+	$(call openroad_stage,$(TOP),$(TOP_DIR),5_2_eco,flow/pkx_top/eco.tcl)
+
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_2_eco.odb $(TOP_DIR)/stamps/final.md5
+	$(call openroad_stage,$(TOP),$(TOP_DIR),6_final,flow/lib/final.tcl,FINAL_FROM=5_2_eco)
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
 

@@ -13,70 +13,88 @@ memories, spine registers, result packer and AXI4-Lite registers) and
 at a window of W = 5 rows, with 21 SRAM macros (5 line buffers, 16 state
 macros).
 
-![pkx_tile after detailed placement](runs/pictures/pkx_tile_place.png)
+![pkx_top after detailed routing](runs/pictures/pkx_top_route.png)
 
-`pkx_tile` after detailed placement (run r04, commit b20afdd). The four lanes are the
-vertical strips, with their moment, reciprocal and multiplier registers in
-bit-ordered slices, and all pins are on the south edge.
+`pkx_top` after detailed routing (run r09): the eight tiles in two rows,
+the spine between them with the line buffers on its center line and the
+state macros beside the tile pins, and the pixel and result ports on the
+west and east edges.
+
+![pkx_tile after detailed routing](runs/pictures/pkx_tile_route.png)
+
+`pkx_tile` after detailed routing (run r07), all pins on the south edge.
 
 ## Targets and results
 
 Figures come from the runs in `runs/` (the run and its commit are given).
-Timing is at SS with ideal clocks, 30 ps uncertainty and 5% derates, and
-the tile's views at the top are estimates from its placed database.
+Timing is at SS (0.63 V, 100 C) with 30 ps setup and 8 ps hold
+uncertainty and 5% derates; paths through an SRAM rest on its typical-only
+view with a 10% derate and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| clock, tile | 1.0 GHz at SS (placed WNS of -50 ps or better) | WNS +14.0 ps, TNS 0 placed; +149 ps register to register in functional mode | r04, b20afdd |
-| routed tile | setup and hold at SS and FF | setup +62.1 ps at SS; hold +37.5 ps at SS, +11.0 ps at FF; 0 router violations; DRC, LVS and IR drop (0.37%) pass | r07, d4c2770 |
-| clock, top | 1.0 GHz at SS (placed WNS of -50 ps or better) | WNS +16.6 ps, TNS 0 placed; -245 ps at the first global route | r05, a7da0dd |
-| throughput | 32 pixels a cycle | `pixels_per_cycle` 32 | r06, e8fd8b2 |
-| drain | 256 cycles a packet | `drain_cycles` 256 | r06, e8fd8b2 |
-| size | about 224,000 cells | 267,271 at first synthesis (W = 5); 270,246 placed (8 x 30,199 + 28,654) | r01, r04, r05 |
-| tile outline | 2:1 at 58% | 125.5 x 62.9 um core, 57.7% | r04, b20afdd |
-| tile pins | one long edge, facing the spine | 501 of 501 on the south edge, M5 and M3 | r04 |
-| channels | at most 12 um | 10.15 um | r05 |
-| spine congestion | zero overflow (DR-10) | 0 overflow; worst cut 48% of M4 and M6 tracks | r05 |
-| SLVT share | at most 32% a level | tile 0.1%, top 0.04% | r04, r05 |
-| slice placement | 90% within 2 um | 3,180 of 3,180 (100%) | r04 |
-| scan | chains of at most 700 flops | all flops are scan flops; tile 4,579 flops for 8 chains; chains stitched in the top's flow, not yet in the tile's | r04, r05 |
-| insertion delay, skew | at most 595 ps, 100 ps (about 200 ps in the tile, 25 ps spread) | tile alone: mean 195 ps at SS, 24.1 ps skew; the top's tree is not built | r07, d4c2770 |
-| IR drop | 3% a rail (0.5% tile, 2.5% top) | not run | |
-| sign-off | SIGNOFF PASS at both levels | lock, design, bench and mutants (30 of 30, 19 of 20) pass at both levels; early sign-off passes at both levels; the full run has not been made | r06, e8fd8b2 |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | r08, 1efb78d |
+| sign-off, top | SIGNOFF PASS | not signed off: setup, hold, slew, clock slew and LVS misses (see Status) | r09, 0175f98 |
+| routed tile | setup and hold at SS and FF | setup +62.1 ps at SS; hold +37.5 ps at SS, +11.0 ps at FF; 0 router violations; DRC, LVS pass | r07, d4c2770 |
+| routed top | setup and hold at SS and FF | setup -33.7 ps (11 scan-input endpoints) at SS; hold -20.7 ps at FF (45 endpoints); 0 router violations | r09, 0175f98 |
+| flat timing | setup and hold across the hierarchy | setup -135.1 ps, hold +6.4 ps at SS in the functional mode; hold inside the tiles 4.0 ps worse than alone | r09 |
+| insertion delay | at most 595 ps | 571.7 ps at most, flat, SS | r09 |
+| skew | at most 100 ps | 152.6 ps (419.1 to 571.7 ps) | r09 |
+| throughput | 32 pixels a cycle | `pixels_per_cycle` 32 | r08 |
+| drain | 256 cycles a packet | `drain_cycles` 256 | r08 |
+| size | about 224,000 cells | 317,278 placed and routed (8 x 34,057 + 44,822) | r07, r09 |
+| tile outline | 2:1 at 58% | 125.5 x 62.9 um core, 57.7% placed (63.7% routed, with hold cells) | r04, r07 |
+| top outline | tiles, spine and strips | die 604.15 x 242.46 um, channels 10.15 um, spine 110.16 um | r09 |
+| pins | tile on one long edge; top by interface | tile 501 of 501 on the south edge; top 849 of 849 on their edges | r09 |
+| SLVT share | at most 32% a level | tile 1.1%, top 2.3% | r09 |
+| slice placement | 90% within 2 um | 3,180 of 3,180 (100%) | r07 |
+| scan | chains of at most 700 flops, one domain each | tile 8 chains of 572 to 573; top 14 of up to 649 plus 64 through the tiles; shift simulation 78 of 78 | r09 |
+| reset | no control output unknown after reset | 12 of 12 outputs known (Icarus) | c72b70d |
+| state read to write-back | at most 60 cycles | 5 cycles at the tile pins | d03c835 |
+| coverage | 90% of lines and branches | tile 100% and 100% of the counted points (two exclusions with reasons), top 93.3% and 94.0% | r08 |
+| IR drop | 0.5% in the tile, 2.5% at the top | tile 0.36%; top see Status | r08, r09 |
 
 ## Status
 
 Closed:
 
-- The specification, interface notes, review table (DR-1 to DR-15) and
-  integration notes.
-- The bit-exact lane model, the port-level model, the case generator and
-  the ten-run testbench, which passes with mutants at both levels.
-- The RTL of both levels at full size, built at W = 5 by the sizing rule
-  (r01).
-- Both levels through placement at 1.0 GHz within the target, with the
-  tile's floorplan check and the early sign-off of both levels in CI.
-- The tile through clock tree, routing and GDS, with setup and hold met at
-  SS, TT and FF, and DRC, LVS and IR drop passing at sign-off (r07).
+- The specification, interface notes, review table (DR-1 to DR-15),
+  integration notes, models, case generator and the ten-run testbench.
+- The RTL of both levels at full size, built at W = 5 (r01).
+- `pkx_tile`: routed to GDS and signed off (SIGNOFF PASS, r08, commit
+  1efb78d), with coverage at 100% of the counted lines and branches.
+- `pkx_top`: placed, clock tree, routed with 0 router violations, GDS
+  (r09). Spine congestion, insertion delay, SLVT share, channels, pins and
+  scan pass.
+- Own checks, each with a case that it must reject: floorplan and targets
+  at both levels, placed and routed; flat timing with insertion and skew;
+  scan shift through every chain at both levels; the four-state reset
+  simulation; the state read to write-back bound. CI runs coverage and
+  the reset simulation.
 
 Open:
 
-- The top's first global route misses timing by 245 ps (r05): line-buffer
-  read registers must be placed beside their macros, and the per-column
-  spine registers kept apart in synthesis.
-- The tile's full sign-off run (r07) fails on coverage (87.2% of lines,
-  88.6% of branches, against 90%) and on a missing runs/signoff.csv row.
-  Every other check passes.
-- The top's clock tree, routing and GDS, the full sign-off at both
-  levels, and the top's IR-drop run with the bump feed points and the
-  tiles' current (DR-8, DR-12).
-- One mutant survives (a line buffer's read-data enable stuck at 1), which
-  no port-level test can see (r06).
-- The floorplan check has no top-level cases yet.
-- The own checks that the sign-off command does not make: flat timing,
-  insertion and skew, scan shift, the four-state reset simulation (the
-  RTL avoids the struct forms that Icarus misreads) and coverage.
-- Nothing is signed off: no level has a SIGNOFF PASS.
+- The top is not signed off. Its pre-ECO sign-off (r09) misses setup at SS
+  by 33.7 ps on the scan inputs of the tiles, hold at FF by 20.7 ps on SRAM
+  data inputs, data slew on 54 drain entry inputs (468 ps against 320),
+  clock slew at TT on 159 clock pins (168 ps against 60), and LVS, where
+  the mirrored tiles stood out of place in the GDS. The last is mended in
+  the tile's abstract; the others are the ECO stage's work
+  (flow/pkx_top/eco.tcl). Each miss stands in signoff/pending.
+- Skew across the hierarchy is 152.6 ps against 100 ps. The top's
+  ungated register tree spreads over 120 ps, and the SRAM clock pins sit
+  30 to 100 ps after the leaves they hang on.
+- Flat setup reads -135.1 ps on the same scan-input paths, through the
+  tile's scan-in hold buffers.
+- Surviving mutants at the tile (an amplitude compare, a carry-save bit,
+  two reciprocal inversions and a lane's busy flag in its clock gate
+  enable) and at the top (a line buffer's read-pending flag stuck at 1)
+  need better tests; the thresholds are met.
+- The restart and 1,025-row bench cases use one-beat rows for simulation
+  speed.
+- RTL freeze is not declared. `make signoff` has not been run from a clean
+  checkout; the figures above come from the stage targets and sign-off
+  runs named in the table.
 
 ## Documents
 
@@ -101,9 +119,24 @@ The test command, which CI runs through `.ci/run`, is:
 
     make ci
 
-It runs `signoff run --only lock,design,bench,mutants` at both levels, the tile's
-flow through detailed placement with the floorplan check (and the check's
-own failure on a bad input), and `signoff run --early` on the placed tile
-and the synthesized top. Stage targets save a database each under `build/`
-(`make tile-place`, `make top-place`, `make top-groute`). On a clean clone
-with 15 cores, `make ci` took 1,131 s at commit 7d1cf6c.
+It runs `signoff run --only lock,design,bench,mutants,coverage` at both
+levels side by side with the tile's flow through detailed placement and
+its floorplan check (and the check's own failure on a bad input), then the
+four-state reset simulation and its bad case, and `signoff run --early` on
+the placed tile and the synthesized top. On a clean clone with 15 cores,
+`make ci` took 769 s at commit 793287a, while a routing run shared the
+machine.
+
+Each stage target saves a database under `build/`: `make tile-gds`,
+`make tile-final-views`, `make top-place`, `make top-cts`,
+`make top-route-global`, `make top-route`, `make top-eco`, `make top-gds`.
+`make signoff` builds both levels from the committed files to GDS, runs
+`signoff run --record` at both levels and every own check, and fails
+unless both levels read SIGNOFF PASS and every check passes. The own
+checks also run alone: `make check-flat-timing`, `check-scan-tile`,
+`check-scan-top`, `check-reset`, `check-state-latency`,
+`check-floorplan-top` and `check-floorplan-routed`. The targets
+`check-flat-timing-fails`, `check-scan-fails`, `check-reset-fails`,
+`check-state-latency-fails`, `check-floorplan-fails` and
+`check-floorplan-top-fails` show each check rejecting a bad input from
+`tests/cases/`.
