@@ -65,9 +65,11 @@ Sign-off on the routed top (pre-ECO):
 * Clock slew at TT: 159 of 8,503 clock pins over 60 ps, up to 168 ps, on
   the leaves that also carry SRAM clock pins.
 * LVS: the four mirrored tiles stood a tile's height below their place in
-  the GDS. The tile's abstract had no ORIGIN, and KLayout's DEF reader
-  then leaves out the mirror offset. The views now write ORIGIN 0 0 and
-  SYMMETRY X Y, and a stream with that abstract puts every tile in place.
+  the GDS. The stream named the tile's abstract by a relative path, which
+  KLayout resolves from the DEF's folder, so the abstract was skipped with
+  a warning and the mirror offset of an unknown macro was left out.
+  flow/lib/stream_gds.py now passes absolute LEF paths and stops on a
+  missing file; streamed again, every tile is in place.
 * Structure: two constant response bits and ten unread AXI4-Lite inputs
   (byte offsets, protection) had no [[allow]] entry. They are listed now,
   with reasons.
@@ -87,6 +89,25 @@ Own checks on the same database:
   Insertion at most 571.7 ps (limit 595); skew 152.6 ps (limit 100), from
   419.1 to 571.7 ps over 45,098 sinks.
 
-Not run on this database: the ECO of the remaining setup, hold and slew
-misses; the IR-drop and DRC results are in the run's report and the
-README.
+* IR drop with the bump feed points and the tiles' own power: 2.58% on
+  VDD and 2.76% on VSS (limit 2.5%), worst at the south state macros of
+  spine columns 0 and 2, where the SRAMs' M4 pins take their current
+  through the M5 straps above them. VSS has 44 bumps against VDD's 60,
+  since its grid is offset on the diagonal.
+
+Own checks on the same database, continued:
+
+* Flat timing at FF: hold -24.7 ps in the functional and the shift mode
+  (TNS -513 ps), on the same SRAM data inputs as sign-off. Shift-mode
+  setup has over 5 ns to spare.
+
+ECO (flow/pkx_top/eco.tcl), tried twice on the routed database and
+stopped both times. With the sign-off parasitics extracted it found no
+setup miss and 1,163 hold endpoints within its 15 ps margin, repaired
+them, and left 358 and then 407 nets to route again. Both times the
+detailed router began from about 411,000 violations at 20% of its first
+pass, against a few thousand in the full route, first with decap fill
+placed anew and then with plain filler only, so the fill is not the
+cause. The incremental global route ended with congestion the first time
+(GRT-0116) and was allowed to the second. The cause is not found; the
+pre-ECO database stands as the best routed top.

@@ -1,3 +1,4 @@
+import os
 import re
 import sys
 
@@ -12,7 +13,13 @@ options = tech.load_layout_options
 
 # The technology's LEF path is relative to the DEF's folder, so the LEFs
 # are given with full paths to keep the signal vias wherever the DEF is.
-options.lefdef_config.lef_files = lef_files.split()
+# A LEF that is not found is skipped with a warning, and a mirrored macro
+# without its LEF then lands a macro's height off its place, so every path
+# must exist.
+missing = [path for path in lef_files.split() + gds_files.split() if not os.path.isfile(path)]
+if missing:
+    sys.exit(f"stream_gds: missing {' '.join(missing)}")
+options.lefdef_config.lef_files = [os.path.abspath(path) for path in lef_files.split()]
 options.lefdef_config.read_lef_with_def = False
 
 # ROUTED DESIGN

@@ -20,20 +20,8 @@ if {$routed} {
 pkx::read_constraints $sdc
 if {!$routed} { estimate_parasitics -placement }
 
-# The abstract gets an origin and the mirror symmetries that the top
-# places it with. Without ORIGIN, KLayout's DEF reader put the mirrored
-# copies a tile's height below their place in the GDS.
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $pkx::block_dir/$name.lef.partial
-  set handle [open $pkx::block_dir/$name.lef.partial]
-  set text [read $handle]
-  close $handle
-  set count [regsub {\n(\s*)CLASS BLOCK ;\n} $text "\n\\1CLASS BLOCK ;\n\\1ORIGIN 0 0 ;\n\\1SYMMETRY X Y ;\n" text]
-  if {$count != 1} { pkx::fail "views: no CLASS BLOCK line in the abstract of $name" }
-  set handle [open $pkx::block_dir/$name.lef w]
-  puts -nonewline $handle $text
-  close $handle
-  file delete $pkx::block_dir/$name.lef.partial
+  write_abstract_lef -bloat_occupied_layers $pkx::block_dir/$name.lef
 }
 
 set model $pkx::block_dir/${name}_$corner.lib

@@ -77,10 +77,8 @@ Open:
 - The top is not signed off. Its pre-ECO sign-off (r09) misses setup at SS
   by 33.7 ps on the scan inputs of the tiles, hold at FF by 20.7 ps on SRAM
   data inputs, data slew on 54 drain entry inputs (468 ps against 320),
-  clock slew at TT on 159 clock pins (168 ps against 60), and LVS, where
-  the mirrored tiles stood out of place in the GDS. The last is mended in
-  the tile's abstract; the others are the ECO stage's work
-  (flow/pkx_top/eco.tcl). Each miss stands in signoff/pending.
+  clock slew at TT on 159 clock pins (168 ps against 60), and IR drop.
+  Each miss stands in signoff/pending with its figure.
 - Skew across the hierarchy is 152.6 ps against 100 ps. The top's
   ungated register tree spreads over 120 ps, and the SRAM clock pins sit
   30 to 100 ps after the leaves they hang on.
@@ -92,9 +90,26 @@ Open:
   need better tests; the thresholds are met.
 - The restart and 1,025-row bench cases use one-beat rows for simulation
   speed.
-- RTL freeze is not declared. `make signoff` has not been run from a clean
-  checkout; the figures above come from the stage targets and sign-off
-  runs named in the table.
+- The ECO stage (flow/pkx_top/eco.tcl) was tried twice on the routed top
+  and stopped both times: its detailed route began from about 411,000
+  violations (r09). The pre-ECO database is the best routed top.
+- IR drop at the top is 2.58% on VDD and 2.76% on VSS against 2.5%, at
+  the south state macros of spine columns 0 and 2.
+- `make signoff` has not been run from a clean checkout; the figures above
+  come from the stage targets and sign-off runs named in the table. The
+  routed top was built from the RTL of commit 5549c73, whose drain differs
+  from the frozen RTL only in the form of one expression; sign-off's rtl
+  and equiv checks pass between the frozen RTL and that netlist.
+
+## RTL freeze
+
+The RTL is frozen at commit c72b70d. The runs of r09 called for two RTL
+changes, both made before the freeze: the tiles' chains reach the top's
+scan ports, and the drain registers the served flags itself. From here an
+RTL change needs a reason from a report, a review or a failing test,
+written in its commit and in its run record. With the freeze the
+specification's outline (tile die 127.66 x 65.07 um, top die 604.15 x
+242.46 um) is the die-area goal of each level.
 
 ## Documents
 
