@@ -51,7 +51,12 @@ cells                           44,822 (fill and taps aside),
                                 SLVT 2.3%
 ==============================  ==============================
 
-Sign-off on the routed top (pre-ECO):
+Sign-off on the routed top (``signoff run signoff/pkx_top.toml --record
+-j 8``, commit 685a62f): SIGNOFF FAIL, 22 checks pass; ir, drc, lvs,
+slack, clocks, electrical and levels fail. Power 175.6 mW on the workload
+at TT, port skew 30 ps at most (limit 50), gate-level simulation 20 of 20,
+mutants pass (one control survivor, a line buffer's read-pending flag stuck
+at 1). The misses:
 
 * Setup at SS in the functional mode: -33.7 ps at 11 endpoints, every one
   a top scan input into a tile's scan input (``scan_in[46]`` to
@@ -64,12 +69,17 @@ Sign-off on the routed top (pre-ECO):
   (468 ps at ``u_drain.g_entry[3].u_entry.q[236]``).
 * Clock slew at TT: 159 of 8,503 clock pins over 60 ps, up to 168 ps, on
   the leaves that also carry SRAM clock pins.
-* LVS: the four mirrored tiles stood a tile's height below their place in
-  the GDS. The stream named the tile's abstract by a relative path, which
+* LVS and DRC's cell check: the four mirrored tiles stood a tile's height
+  below their place in the GDS. The DRC deck itself ran 258 rules on 379
+  of the die's 1,891 windows with markers only in the rules that stock
+  blocks break. The stream named the tile's abstract by a relative path, which
   KLayout resolves from the DEF's folder, so the abstract was skipped with
   a warning and the mirror offset of an unknown macro was left out.
   flow/lib/stream_gds.py now passes absolute LEF paths and stops on a
-  missing file; streamed again, every tile is in place.
+  missing file; streamed again, every tile is in place and a run of lvs
+  alone passes 7 of 7. The corrected GDS has not been through drc.
+* Levels: the tile's own run (r08) judged an earlier stream of the same
+  tile layout, so the check found no run for this GDS file.
 * Structure: two constant response bits and ten unread AXI4-Lite inputs
   (byte offsets, protection) had no [[allow]] entry. They are listed now,
   with reasons.

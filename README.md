@@ -34,7 +34,7 @@ view with a 10% derate and are estimates.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | r08, 1efb78d |
-| sign-off, top | SIGNOFF PASS | not signed off: setup, hold, slew, clock slew and LVS misses (see Status) | r09, 0175f98 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; ir, drc, lvs, slack, clocks, electrical and levels fail (see Status) | r09, 685a62f |
 | routed tile | setup and hold at SS and FF | setup +62.1 ps at SS; hold +37.5 ps at SS, +11.0 ps at FF; 0 router violations; DRC, LVS pass | r07, d4c2770 |
 | routed top | setup and hold at SS and FF | setup -33.7 ps (11 scan-input endpoints) at SS; hold -20.7 ps at FF (45 endpoints); 0 router violations | r09, 0175f98 |
 | flat timing | setup and hold across the hierarchy | setup -135.1 ps, hold +6.4 ps at SS in the functional mode; hold inside the tiles 4.0 ps worse than alone | r09 |
@@ -52,7 +52,9 @@ view with a 10% derate and are estimates.
 | reset | no control output unknown after reset | 12 of 12 outputs known (Icarus) | c72b70d |
 | state read to write-back | at most 60 cycles | 5 cycles at the tile pins | d03c835 |
 | coverage | 90% of lines and branches | tile 100% and 100% of the counted points (two exclusions with reasons), top 93.3% and 94.0% | r08 |
-| IR drop | 0.5% in the tile, 2.5% at the top | tile 0.36%; top see Status | r08, r09 |
+| IR drop | 0.5% in the tile, 2.5% at the top | tile 0.36%; top 2.58% (VDD) and 2.76% (VSS) with the bump feed points | r08, r09 |
+| power | from the workload | tile 17.7 mW; top 175.6 mW at TT, the tiles included | r08, r09 |
+| port skew | 50 ps | 30 ps at most at the top | r09 |
 
 ## Status
 
@@ -74,10 +76,12 @@ Closed:
 
 Open:
 
-- The top is not signed off. Its pre-ECO sign-off (r09) misses setup at SS
-  by 33.7 ps on the scan inputs of the tiles, hold at FF by 20.7 ps on SRAM
+- The top is not signed off. Its sign-off (r09) misses setup at SS by
+  33.7 ps on the scan inputs of the tiles, hold at FF by 20.7 ps on SRAM
   data inputs, data slew on 54 drain entry inputs (468 ps against 320),
-  clock slew at TT on 159 clock pins (168 ps against 60), and IR drop.
+  clock slew at TT on 159 clock pins (168 ps against 60), and IR drop. LVS
+  and DRC's cell check failed on a GDS streamed without the tile's
+  abstract; streamed again, lvs alone passes, and drc has not been rerun.
   Each miss stands in signoff/pending with its figure.
 - Skew across the hierarchy is 152.6 ps against 100 ps. The top's
   ungated register tree spreads over 120 ps, and the SRAM clock pins sit
