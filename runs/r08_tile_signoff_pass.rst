@@ -31,3 +31,8 @@ off by a change of a shared flow file. The run read the earlier database
 throughout. The rebuilt GDS was then compared with the earlier one in
 KLayout (LayoutDiff) and is identical, so the flow repeats exactly at its
 pinned thread counts and the verdict holds for the database in build/.
+
+The run was repeated with --record at commit de56172, on the GDS that
+``make tile-gds`` had streamed again from the same layout, so that the
+top's levels check finds a tile run for that file. Verdict and figures
+are the same (SIGNOFF PASS, 26 checks; runs/signoff.csv unchanged).

@@ -33,11 +33,11 @@ view with a 10% derate and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | r08, 1efb78d |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | r08, 1efb78d and de56172 |
 | sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; ir, drc, lvs, slack, clocks, electrical and levels fail (see Status) | r09, 685a62f |
 | routed tile | setup and hold at SS and FF | setup +62.1 ps at SS; hold +37.5 ps at SS, +11.0 ps at FF; 0 router violations; DRC, LVS pass | r07, d4c2770 |
 | routed top | setup and hold at SS and FF | setup -33.7 ps (11 scan-input endpoints) at SS; hold -20.7 ps at FF (45 endpoints); 0 router violations | r09, 0175f98 |
-| flat timing | setup and hold across the hierarchy | setup -135.1 ps, hold +6.4 ps at SS in the functional mode; hold inside the tiles 4.0 ps worse than alone | r09 |
+| flat timing | setup and hold across the hierarchy | setup -135.1 ps at SS and hold -24.7 ps at FF, both modes; hold +6.4 ps at SS; hold inside the tiles 4.0 ps worse than alone | r09 |
 | insertion delay | at most 595 ps | 571.7 ps at most, flat, SS | r09 |
 | skew | at most 100 ps | 152.6 ps (419.1 to 571.7 ps) | r09 |
 | throughput | 32 pixels a cycle | `pixels_per_cycle` 32 | r08 |
@@ -143,7 +143,7 @@ levels side by side with the tile's flow through detailed placement and
 its floorplan check (and the check's own failure on a bad input), then the
 four-state reset simulation and its bad case, and `signoff run --early` on
 the placed tile and the synthesized top. On a clean clone with 15 cores,
-`make ci` took 769 s at commit 793287a, while a routing run shared the
+`make ci` took 661 s at commit de56172, while sign-off runs shared the
 machine.
 
 Each stage target saves a database under `build/`: `make tile-gds`,
