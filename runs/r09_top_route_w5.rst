@@ -77,9 +77,13 @@ at 1). The misses:
   a warning and the mirror offset of an unknown macro was left out.
   flow/lib/stream_gds.py now passes absolute LEF paths and stops on a
   missing file; streamed again, every tile is in place and a run of lvs
-  alone passes 7 of 7. The corrected GDS has not been through drc.
+  alone passes 7 of 7.
 * Levels: the tile's own run (r08) judged an earlier stream of the same
-  tile layout, so the check found no run for this GDS file.
+  tile layout, so the check found no run for this GDS file. The tile's
+  run was repeated on the current stream (SIGNOFF PASS).
+* ``signoff run --only drc,lvs,levels`` on the GDS streamed again, at
+  commit 947ab48: drc passes (258 rules on 305 of 1,525 windows, markers
+  only in the rules that stock blocks break), lvs and levels pass.
 * Structure: two constant response bits and ten unread AXI4-Lite inputs
   (byte offsets, protection) had no [[allow]] entry. They are listed now,
   with reasons.

@@ -34,10 +34,10 @@ view with a 10% derate and are estimates.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | r08, 1efb78d and de56172 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; ir, drc, lvs, slack, clocks, electrical and levels fail (see Status) | r09, 685a62f |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; ir, drc, lvs, slack, clocks, electrical and levels fail (see Status). On the GDS streamed again, drc, lvs and levels pass | r09, 685a62f and 947ab48 |
 | routed tile | setup and hold at SS and FF | setup +62.1 ps at SS; hold +37.5 ps at SS, +11.0 ps at FF; 0 router violations; DRC, LVS pass | r07, d4c2770 |
 | routed top | setup and hold at SS and FF | setup -33.7 ps (11 scan-input endpoints) at SS; hold -20.7 ps at FF (45 endpoints); 0 router violations | r09, 0175f98 |
-| flat timing | setup and hold across the hierarchy | setup -135.1 ps at SS and hold -24.7 ps at FF, both modes; hold +6.4 ps at SS; hold inside the tiles 4.0 ps worse than alone | r09 |
+| flat timing | setup and hold across the hierarchy | setup -135.1 ps at SS in the functional mode; hold -24.7 ps at FF in both modes and +6.4 ps at SS; hold inside the tiles 4.0 ps worse than alone | r09 |
 | insertion delay | at most 595 ps | 571.7 ps at most, flat, SS | r09 |
 | skew | at most 100 ps | 152.6 ps (419.1 to 571.7 ps) | r09 |
 | throughput | 32 pixels a cycle | `pixels_per_cycle` 32 | r08 |
@@ -79,10 +79,12 @@ Open:
 - The top is not signed off. Its sign-off (r09) misses setup at SS by
   33.7 ps on the scan inputs of the tiles, hold at FF by 20.7 ps on SRAM
   data inputs, data slew on 54 drain entry inputs (468 ps against 320),
-  clock slew at TT on 159 clock pins (168 ps against 60), and IR drop. LVS
-  and DRC's cell check failed on a GDS streamed without the tile's
-  abstract; streamed again, lvs alone passes, and drc has not been rerun.
-  Each miss stands in signoff/pending with its figure.
+  clock slew at TT on 159 clock pins (168 ps against 60), and IR drop.
+  Each stands in signoff/pending with its figure. LVS, DRC's cell check
+  and levels failed in that run on a GDS streamed without the tile's
+  abstract and on a tile run of an earlier stream; on the GDS streamed
+  again and the tile's repeated run, drc, lvs and levels pass (signoff run
+  --only drc,lvs,levels, commit 947ab48).
 - Skew across the hierarchy is 152.6 ps against 100 ps. The top's
   ungated register tree spreads over 120 ps, and the SRAM clock pins sit
   30 to 100 ps after the leaves they hang on.
