@@ -62,3 +62,39 @@ check-scan-fails: $(SCAN_TILE_NETLIST) $(SCAN_TILE_CHAINS) $(SCAN_DIR)/cells.v c
 	  cat $(SCAN_FAILS_DIR)/tied.txt; echo "scan_shift failed, but not on the tied link of chain 5 alone"; exit 1; fi
 	@grep '^FAIL' $(SCAN_FAILS_DIR)/tied.txt
 	@echo "scan_shift rejects a short chain list and a tied link as expected"
+
+# SCAN INPUT CONE
+# The functional mode's setup false path from scan_in[*] holds only while
+# every scan_in bit ends on SI pins whose flops select SI on scan_en alone.
+SCAN_IN_CONE := python3 checks/scan_in_cone.py --top $(TOP) --tile $(TILE) \
+  --top-netlist $(SCAN_TOP_NETLIST) --tile-netlist $(SCAN_TILE_NETLIST) $(SCAN_LIBS)
+SCAN_IN_CONE_INPUTS := $(SCAN_TOP_NETLIST) $(SCAN_TILE_NETLIST) $(SCAN_LIBS) checks/scan_in_cone.py checks/scan_shift.py
+
+.PHONY: check-scan-in-cone check-scan-in-cone-fails
+check-scan-in-cone: $(SCAN_IN_CONE_INPUTS)
+	@mkdir -p $(SCAN_DIR)
+	$(SCAN_IN_CONE) | tee $(SCAN_DIR)/scan_in_cone.txt
+
+# A bad copy of one level's netlist replaces the good one, and the check
+# must fail on the expected claim alone. Arguments: case, netlist, option,
+# expected FAIL line.
+SCAN_IN_CONE_FAILS_DIR := $(SCAN_DIR)/scan_in_cone_fails
+define scan_in_cone_case
+	@sed -f tests/cases/$(1).sed $(2) > $(SCAN_IN_CONE_FAILS_DIR)/$(1).v
+	@if cmp -s $(2) $(SCAN_IN_CONE_FAILS_DIR)/$(1).v; then echo "$(1).sed changed nothing"; exit 1; fi
+	@if $(SCAN_IN_CONE) $(3) $(SCAN_IN_CONE_FAILS_DIR)/$(1).v > $(SCAN_IN_CONE_FAILS_DIR)/$(1).txt; then \
+	  echo "scan_in_cone passed $(1)"; exit 1; fi
+	@if ! grep -q '$(4)' $(SCAN_IN_CONE_FAILS_DIR)/$(1).txt \
+	  || [ $$(grep -c '^FAIL' $(SCAN_IN_CONE_FAILS_DIR)/$(1).txt) -ne 2 ]; then \
+	  cat $(SCAN_IN_CONE_FAILS_DIR)/$(1).txt; echo "scan_in_cone failed, but not on $(1) alone"; exit 1; fi
+	@grep '^FAIL' $(SCAN_IN_CONE_FAILS_DIR)/$(1).txt
+endef
+
+# The cases: a tile flop whose D pin takes scan_in[5], a tile instance
+# whose scan_en is tied low, and an inverter after the tile's scan_en port.
+check-scan-in-cone-fails: $(SCAN_IN_CONE_INPUTS)
+	@mkdir -p $(SCAN_IN_CONE_FAILS_DIR)
+	$(call scan_in_cone_case,scan_in_cone_tile_d_pin,$(SCAN_TILE_NETLIST),--tile-netlist,^FAIL tile scan_in: 1 wrong loads from [0-9]* ports: scan_in\[5\] reaches SDF[^ ]* [^ ]*/D$$)
+	$(call scan_in_cone_case,scan_in_cone_top_tied_enable,$(SCAN_TOP_NETLIST),--top-netlist,^FAIL scan enable: 1 of [0-9]* pins: $(TOP) u_tile_[0-9]*/scan_en driven by constant 1.b0)
+	$(call scan_in_cone_case,scan_in_cone_tile_inverted_enable,$(SCAN_TILE_NETLIST),--tile-netlist,^FAIL scan enable: [0-9]* of [0-9]* pins: $(TILE) [^ ]*/SE driven by port scan_en. inversions 1)
+	@echo "scan_in_cone rejects a scan_in on a D pin, a tied tile scan_en and an inverted tile scan_en as expected"

@@ -101,3 +101,15 @@ set_input_delay {*}$core_clock -max $other_budget $other_inputs
 set_input_delay {*}$core_clock -min 0 $other_inputs
 set_output_delay {*}$core_clock -max $other_budget $other_outputs
 set_output_delay {*}$core_clock -min 0 $other_outputs
+
+# SCAN INPUTS IN THE FUNCTIONAL MODE
+# Every load of a scan_in bit is the scan input (SI) of a scan flop, at the
+# top or inside a tile, and every such flop takes SI only while its scan
+# enable is high. The functional mode holds scan_en low, so no scan_in bit
+# reaches a register's state in this mode, and its setup paths at 1 ns are
+# false. Their hold checks stay. The shift mode times these paths in full.
+# checks/scan_in_cone.py proves the structure on the routed netlists of
+# both levels (make check-scan-in-cone).
+if {$mode eq "func"} {
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+}

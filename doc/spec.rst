@@ -448,8 +448,14 @@ and power M8 and M9.
 Timing budgets
 --------------
 
-Every register-to-register path is one cycle; there are no multicycle or
-false paths inside a clock. Uncertainty is 30 ps for setup and 8 ps for
+Every register-to-register path is one cycle, and there are no multicycle
+paths. The one false path inside a clock is the setup check from
+``scan_in`` in the functional mode. Every ``scan_in`` bit ends on scan
+inputs of mux-scan flops, at the top or inside a tile, and those flops
+select the scan input only while ``scan_en`` is high, which the functional
+mode holds low. ``make check-scan-in-cone`` proves this structure on the
+routed netlists of both levels. Hold from ``scan_in`` stays checked, and the
+shift mode times these paths in full. Uncertainty is 30 ps for setup and 8 ps for
 hold, with 5% derates early and late, and 10% on the fakeram macros, which
 have only a typical view. Setup is closed at SS and hold at SS and FF.
 
