@@ -667,6 +667,82 @@ def rounding_image(rng, per_lane=16, tries=5000000):
     return image
 
 
+# AMPLITUDE CARRIES
+# AMP keeps the bits from 24 up of U*KU + S1*DELTA8*KV + 2^23, so a wrong
+# low bit in the carry-save rows of that sum shows only in a window whose
+# sum lies closer than that bit's weight to a multiple of 2^24. The carry
+# profile holds one such window a column, alternately just above and just
+# below a multiple: within 2^8 in groups 0 to 7 and within 2^12 in the rest,
+# in every lane.
+
+CARRY_MARGINS = [(8, 2 ** 8), (BEATS_PER_ROW, 2 ** 12)]   # end group, margin
+
+
+def carry_windows(rng, wanted, margin):
+    """Pixel windows, wanted of each side, whose amplitude sum lies less
+    than margin above (side 1) or below (side -1) a multiple of 2^24."""
+    c = CONSTANTS
+    h = c.half
+    offsets = range(-h, h + 1)
+    d_weights = [c.k2 - WINDOW_ROWS * k * k for k in offsets]
+    u_weights = [c.k4 - c.k2 * k * k for k in offsets]
+    lower = {code: [other for other in CODES if other <= code] for code in CODES}
+    reciprocals = {}
+    found = {1: [], -1: []}
+    seen = set()
+    while min(len(windows) for windows in found.values()) < wanted:
+        codes = [rng.choice(CODES) for _ in range(WINDOW_ROWS)]
+        codes[h] = rng.choice(CODES[1:])
+        codes[h - 1] = rng.choice(lower[codes[h]])
+        codes[h + 1] = rng.choice(lower[codes[h]])
+        codes[-1] = 0
+        d_rest = sum(weight * code for weight, code in zip(d_weights, codes))
+        u_rest = sum(weight * code for weight, code in zip(u_weights, codes))
+        s1_rest = sum(k * code for k, code in zip(offsets, codes))
+
+        # The last row is swept, and D falls as its code rises.
+        for last in CODES:
+            d = d_rest + d_weights[-1] * last
+            if d <= 0:
+                break
+            s1 = s1_rest + h * last
+            if d not in reciprocals:
+                reciprocals[d] = reciprocal(d)
+            rm, exponent = reciprocals[d]
+            delta8 = (c.c1q * s1 * rm) >> (11 + exponent)
+            if not -256 <= delta8 <= 256:
+                continue
+            total = (u_rest + u_weights[-1] * last) * c.ku + s1 * delta8 * c.kv + 2 ** 23
+            low = total % 2 ** 24
+            side = 1 if low < margin else -1 if low >= 2 ** 24 - margin else 0
+            window = tuple(codes[:-1] + [last])
+            if side == 0 or len(found[side]) == wanted or window in seen:
+                continue
+            result = candidate(list(window), OPEN_LIMITS, h, CONSTANTS)
+            if result is None:
+                continue
+            assert amplitude_of(result) == min(255, max(1, total >> 24))
+            seen.add(window)
+            found[side].append([PIXEL_OF_CODE[code] for code in window])
+    return found
+
+
+def carry_image(rng):
+    """W rows with one window a column at the center row. Column n of group
+    g has the side (-1)^(g+n), so every lane sees both sides at each margin."""
+    image = [[0] * COLUMNS for _ in range(WINDOW_ROWS)]
+    first_group = 0
+    for end_group, margin in CARRY_MARGINS:
+        count = (end_group - first_group) * PIXELS_PER_BEAT // 2
+        found = carry_windows(rng, count, margin)
+        for group in range(first_group, end_group):
+            for position in range(PIXELS_PER_BEAT):
+                side = 1 if (group + position) % 2 == 0 else -1
+                place(image, PIXELS_PER_BEAT * group + position, CONSTANTS.half, found[side].pop())
+        first_group = end_group
+    return image
+
+
 def wide_line_image(rng, rows):
     """Realistic columns below group 50 and, from group 50 on, one wide line
     on the last center row whose width lies between the two width maxima."""
@@ -905,12 +981,13 @@ def registers(pool):
 
 def peaks(pool):
     run = Run("peaks")
-    run.parameters = [OPEN_LIMITS, EDGE_LIMITS, RESET_LIMITS, OPEN_LIMITS, OPEN_LIMITS]
+    run.parameters = [OPEN_LIMITS, EDGE_LIMITS, RESET_LIMITS, OPEN_LIMITS, OPEN_LIMITS, OPEN_LIMITS]
     run.add(profile_records(pool["corner_rows"], hold=True), [OPEN_LIMITS])
     run.add(profile_records(pool["limit_edge_rows"], hold=True), [EDGE_LIMITS])
     run.add(profile_records(pool["exact_rows"], hold=True), [RESET_LIMITS])
     run.add(profile_records(pool["corner_rows"][:WINDOW_ROWS], hold=True), [OPEN_LIMITS])
     run.add(profile_records(pool["rounding_rows"], hold=True), [OPEN_LIMITS])
+    run.add(profile_records(pool["carry_rows"], hold=True), [OPEN_LIMITS])
     return run
 
 
@@ -952,6 +1029,85 @@ def protocol(pool):
     run.add(records)
     run.add(profile_records(c[:7], hold=True))
     return run
+
+
+# TILE CASES
+# The tile bench drives pkx_tile at its own ports, with codes that the log2
+# converter never gives (1 to 15 and the gaps between larger codes). Only
+# there can the lower amplitude clamp be reached: a lone code of 1 between
+# dark rows gives an amplitude of 0, which is sent as 1. Codes stay at or
+# below 159, the largest log2 code, so that the upper clamp stays out of
+# reach as at the top.
+
+TILE_LANES = 4
+TILE_WINDOWS_MAX = 4096
+TILE_CODE_MAX = 159
+TILE_GAP = 24                    # idle cycles before a profile, so LIMITS can change
+FLOOR_CODES = [0] * CONSTANTS.half + [1] + [0] * CONSTANTS.half
+TILE_KINDS = [("floor", 1), ("faint", 3), ("free", 3), ("bump", 3)]
+
+# LIMITS, first center row, center rows, most idle cycles between windows
+TILE_PROFILES = [
+    (OPEN_LIMITS, CONSTANTS.half, 4, 0),
+    (RESET_LIMITS, 1023 - CONSTANTS.half - 2, 3, 2),
+    (EDGE_LIMITS, 300, 3, 1),
+]
+
+
+def tile_codes(rng, kind):
+    h = CONSTANTS.half
+    if kind == "floor":
+        return list(FLOOR_CODES)
+    if kind == "bump":
+        return window_of(random_bump(rng))
+    top = 15 if kind == "faint" else TILE_CODE_MAX
+    codes = [rng.randint(0, top) for _ in range(WINDOW_ROWS)]
+    if rng.random() < 0.8:
+        codes[h] = max(codes[h - 1:h + 2])
+    return codes
+
+
+def tile_cases(rng):
+    """Window records and the expected write data of every window. The first
+    center row of the first profile holds the floor window in every lane of
+    groups 0 to 15."""
+    floor = WindowTerms(FLOOR_CODES, OPEN_LIMITS, CONSTANTS)
+    if floor.afx is None or (floor.afx + 128) >> 8 != 0:
+        raise SystemExit("gen_cases.py: the floor window does not round to an amplitude of 0")
+    records = []
+    words = []
+    floors = [0] * TILE_LANES
+    tag = 0
+    for number, (limits, first_row, rows, idle_most) in enumerate(TILE_PROFILES):
+        tag ^= 1
+        stored = {}
+        for row in range(first_row, first_row + rows):
+            first = row == first_row
+            for group in range(BEATS_PER_ROW):
+                data = 0
+                word = 0
+                for lane in range(TILE_LANES):
+                    kind = "floor" if number == 0 and first and group < 16 else pick(rng, TILE_KINDS)
+                    codes = tile_codes(rng, kind)
+                    result = candidate(codes, limits, row, CONSTANTS)
+                    kept = 0 if first else stored[group, lane]
+                    if result is not None and amplitude_of(result) > amplitude_of(kept):
+                        kept = result
+                        if kind == "floor":
+                            floors[lane] += 1
+                    stored[group, lane] = kept
+                    word |= kept << (32 * lane)
+                    for slot, code in enumerate(codes):
+                        data |= code << (8 * (TILE_LANES * slot + lane))
+                idle = TILE_GAP if first and group == 0 else rng.randint(0, idle_most)
+                records.append(idle | first << 8 | tag << 9 | group << 16 | row << 24 | limits << 40 | data << 72)
+                words.append(word)
+    if min(floors) == 0:
+        raise SystemExit("gen_cases.py: a lane of the tile cases has no floor window at its port")
+    if len(records) >= TILE_WINDOWS_MAX:
+        raise SystemExit("gen_cases.py: the tile cases are too large for the tile bench")
+    records[-1] |= 1 << 10
+    return records, words
 
 
 # BUILD
@@ -1111,6 +1267,7 @@ def main():
     pool["corner_rows"] = images.add(open_image)
     pool["limit_edge_rows"] = images.add(edge_image)
     pool["rounding_rows"] = images.add(rounding_image(rng))
+    pool["carry_rows"] = images.add(carry_image(rng))
 
     # CORNER COVERAGE
     check_corner_image(open_image, OPEN_LIMITS, [d_zero, d_negative, offset_above, offset_below, offset_edge,
@@ -1149,6 +1306,9 @@ def main():
     if len({column // PIXELS_PER_BEAT for column in range(COLUMNS) if exact[column]}) < 64:
         raise SystemExit("gen_cases.py: the profile of exactly W rows leaves a group without a survivor")
 
+    # TILE BENCH
+    tile_records, tile_words = tile_cases(rng)
+
     # WRITE EVERYTHING AT ONCE
     CASES_DIR.mkdir(parents=True, exist_ok=True)
     staged = []
@@ -1164,6 +1324,8 @@ def main():
         stage(f"{name}_records.hex", [record.word() for record in run.records], 16)
         stage(f"{name}_profiles.hex", entries, 48)
         stage(f"{name}_parameters.hex", run.parameters or [0], 8)
+    stage("tile_windows.hex", tile_records, (72 + 8 * TILE_LANES * WINDOW_ROWS) // 4)
+    stage("tile_words.hex", tile_words, 8 * TILE_LANES)
     for temporary, final in staged:
         os.replace(temporary, final)
 

@@ -38,6 +38,13 @@ output_ns = [0.0, 4.0]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
+# The tile at its own ports, with codes that the top never sends it.
+[[extra_bench]]
+top = "pkx_tile_tb"
+files = ["tb/pkx_tile_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=windows"]
+
 [[coverage.exclude]]
 module = "pkx_lane_pkg"
 reason = "constant functions that build the coefficient and seed tables, evaluated only at elaboration"
