@@ -486,3 +486,9 @@ on the diagonal, and a bump feeds the grid only where M9 straps pass
 under its pad. The M8 and M9 straps are 1.6 um wide at a 6 um pitch for a
 VDD and VSS pair over the whole top. No signal uses those layers, and the
 pitch puts two or three straps of each rail under every pad.
+
+The SRAMs' supply rails are 96 nm wide M4 lines across the macro. Each SRAM
+carries its own M5 straps at a 1.08 um pitch for a VDD and VSS pair, kept
+0.24 um clear of the pin edges, so that no point of a rail is more than
+0.5 um from a via. With only the core's M5 straps at 5.4 um over them, a
+state macro read 1.7% of drop against the cells beside it.

@@ -49,10 +49,18 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMS
-# Their M4 supply rails take the core's M5 straps, which pass over them.
+# Their M4 supply rails are 96 nm wide and 8 to 33 um long. With only the
+# core's M5 straps at a 5.4 um pitch over them, a state macro's current ran
+# up to 4 um along its rails, and sign-off read 1.7% of drop between a state
+# macro and the cells beside it (r09). Each SRAM gets its own M5 straps at
+# a 1.08 um pitch, which reach its rails within 0.5 um and join the core's
+# M6 straps above.
 set halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeregfile_64x64} -halo $halo -voltage_domains CORE
+add_pdn_stripe -grid sram -layer M5 -width [dict get $strap_width M5] \
+  -spacing [dict get $strap_spacing M5] -pitch $sram_strap_pitch -offset $sram_strap_offset
 add_pdn_connect -grid sram -layers {M4 M5}
+add_pdn_connect -grid sram -layers {M5 M6}
 
 # TILES
 define_pdn_grid -name tile -macro -cells pkx_tile -halo $halo -voltage_domains CORE

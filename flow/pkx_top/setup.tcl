@@ -49,6 +49,8 @@ set strap_width {M5 0.12 M6 0.288 M7 0.544}
 set strap_spacing {M5 0.072 M6 0.096 M7 4.856}
 set strap_pitch {M5 5.4 M6 5.4 M7 10.8}
 set strap_offset {M5 0.3 M6 0.513 M7 2.0}
+set sram_strap_pitch 1.08            ;# M5 over the SRAMs, a VDD and VSS pair
+set sram_strap_offset 0.30            ;# keeps the straps 0.24 um off the pin edges
 set bump_layers {M8 M9}
 set bump_strap_width 1.6
 set bump_strap_pitch 6.0            ;# M8 and M9, a VDD and VSS pair
