@@ -44,11 +44,16 @@ clock_tree_synthesis \
   -repair_clock_nets
 
 # SRAM CLOCK PINS BACK
-# Each SRAM clock pin joins a leaf net of the ungated register tree, the
-# output of a tree buffer that drives flops and has no clock gate above it.
-# Of the leaves within 40 um of the pin, the one whose arrival is nearest
-# the core flops' mean is taken. The nearest leaf alone gave one SRAM an
-# upper level of the tree, 190 ps early.
+# Each SRAM gets a clock buffer of its own beside its clock pins, driven
+# from the net above a leaf of the ungated register tree: a tree buffer's
+# output that drives flops and has no clock gate above it. The buffer then
+# switches with that leaf. Of the leaves within 40 um of the pins, the one
+# whose arrival is nearest the core flops' mean is taken; the nearest leaf
+# alone gave one SRAM an upper level of the tree, 190 ps early. Hung on the
+# leaf itself over up to 40 um of wire (r09), the SRAM pins and the flops
+# of those leaves read up to 168 ps of clock slew at TT (limit 60), and
+# the SRAMs were clocked up to 110 ps after the registers that write them,
+# which left 45 hold misses at FF.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set core_mean [pkx::mean_arrival $clock_pin]
@@ -69,20 +74,38 @@ foreach net [$block getNets] {
   if {$driver eq "" || !$flops || ![string match BUF* [[[$driver getInst] getMaster] getName]]} continue
   if {[pkx::clock_gated $driver]} continue
   if {[pkx::clock_root $driver] ne $clock_pin} continue
+  set parent [[[$driver getInst] findITerm A] getNet]
+  if {$parent eq "NULL"} continue
   set driver_name [[$driver getInst] getName]/[[$driver getMTerm] getName]
   set arrival [expr {[get_property [get_pins $driver_name] arrival_max_rise] - $source}]
-  lappend leaves [list $net $arrival {*}[[$driver getInst] getLocation]]
+  lappend leaves [list $net $parent $arrival {*}[[$driver getInst] getLocation]]
 }
 if {![llength $leaves]} { pkx::fail "clock: no leaf nets of the register tree" }
-set reach [ord::microns_to_dbu 40.0]
+
+# The clock pins of one SRAM share its buffer.
+set sram_groups [dict create]
 foreach iterm $sram_pins {
-  set box [$iterm getBBox]
-  set x [expr {([$box xMin] + [$box xMax]) / 2}]
-  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  dict lappend sram_groups [[$iterm getInst] getName] $iterm
+}
+set sram_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set reach [ord::microns_to_dbu 40.0]
+set gap [ord::microns_to_dbu 1.0]
+dict for {sram_name iterms} $sram_groups {
+  set sram [[lindex $iterms 0] getInst]
+  set sram_box [$sram getBBox]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    set box [$iterm getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$x / [llength $iterms]}]
+  set y [expr {$y / [llength $iterms]}]
   set best ""
   set best_score inf
   foreach leaf $leaves {
-    lassign $leaf net arrival leaf_x leaf_y
+    lassign $leaf net parent arrival leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     set score [expr {$distance <= $reach ? abs($arrival - $core_mean) : 1e6 + $distance}]
     if {$score < $best_score} {
@@ -90,12 +113,35 @@ foreach iterm $sram_pins {
       set best_score $score
     }
   }
-  lassign $best net arrival leaf_x leaf_y
-  $iterm connect $net
-  puts [format "clock: %s/%s on %s, %.1f um from its driver, which switches at %.1f ps" \
-    [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] \
+  lassign $best net parent arrival leaf_x leaf_y
+  # The buffer stands just outside the SRAM's edge that carries the pins;
+  # legalization moves it to the nearest free site.
+  if {abs($x - [$sram_box xMin]) < abs($x - [$sram_box xMax])} {
+    set buffer_x [expr {[$sram_box xMin] - $gap - [$sram_buffer_master getWidth]}]
+  } else {
+    set buffer_x [expr {[$sram_box xMax] + $gap}]
+  }
+  set buffer_name "clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} $sram_name _]"
+  set buffer [odb::dbInst_create $block $sram_buffer_master $buffer_name]
+  set sram_net [odb::dbNet_create $block "${buffer_name}_net"]
+  $sram_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $sram_net
+  foreach iterm $iterms { $iterm connect $sram_net }
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "clock: %s on its own buffer from %s, %.1f um from the leaf, which switches at %.1f ps" \
+    $sram_name [$parent getName] \
     [ord::dbu_to_microns [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]] $arrival]
 }
+estimate_parasitics -placement
+set sram_late 0
+foreach iterm $sram_pins {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set late [expr {[get_property $pin arrival_max_rise] - $source - $core_mean}]
+  set sram_late [expr {max($sram_late, abs($late))}]
+}
+puts [format "clock: SRAM clock pins at most %.1f ps from the core flops' mean" $sram_late]
 
 # REGISTER PORT CLOCK
 # The AXI4-Lite clock has a few dozen flops, so its own tree is about
@@ -134,6 +180,55 @@ for {set stage 0} {$stage < 40} {incr stage} {
 pkx::read_tree_constraints $sdc $scan_enable
 
 # LEGALIZATION
+detailed_placement
+
+# EARLY LEAVES
+# The tree builder leaves the registers of the spine's center 40 to 50 ps
+# ahead of those at the west edge (r10: 440 to 555 ps over the top's
+# flops). Every leaf whose flops switch more than 20 ps before the mean
+# gets a buffer between its driver and its flops, which takes the earliest
+# top flop from 440 to 461 ps and leaves the latest where it was. The tree
+# is legalized first: before that, the gated trees of the spine read 20 ps
+# later than they are.
+set early_target [pkx::mean_arrival $clock_pin]
+set early_buffers 0
+foreach round {0 1} {
+  set early_leaves {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver ""
+    set pins {}
+    set sum 0.0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
+        set pin [get_pins [$inst getName]/CLK]
+        lappend pins $pin
+        set sum [expr {$sum + [get_property $pin arrival_max_rise] - $source}]
+      }
+    }
+    if {$driver eq "" || ![llength $pins]} continue
+    if {[pkx::clock_root $driver] ne $clock_pin} continue
+    if {$sum / [llength $pins] > $early_target - 20.0} continue
+    lappend early_leaves [list [$net getName] $pins [[$driver getInst] getLocation]]
+  }
+  foreach leaf $early_leaves {
+    lassign $leaf name pins location
+    lassign $location x y
+    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -net [get_nets $name] -load_pins $pins \
+      -buffer_name clkbuf_early_$early_buffers -net_name clknet_early_$early_buffers \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+    incr early_buffers
+  }
+  estimate_parasitics -placement
+  puts "clock: early leaves, round $round, [llength $early_leaves] buffers"
+}
+set core_mean [pkx::mean_arrival $clock_pin]
+puts [format "clock: %d early leaves delayed, flops' mean from %.1f to %.1f ps" $early_buffers $early_target $core_mean]
+
 detailed_placement
 utl::teeStringBegin
 set status [catch {check_placement -verbose} result]

@@ -32,6 +32,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 
 # LEGALIZATION
 detailed_placement

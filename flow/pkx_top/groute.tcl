@@ -36,9 +36,27 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 20
+
+# Setup repair removes and resizes buffers without looking at slew, and
+# the drain entries behind the return multiplexer then read 468 ps at
+# sign-off (r09, limit 320). Electrical repair runs once more after it.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $pkx::reports/5_1_groute.repair_congestion.rpt
+
+# SECOND PASS
+# Legalization and the rerouted nets moved slack by up to 90 ps against the
+# repair's own figures (r09: hold +19.6 ps after repair and -18.9 ps after
+# legalization; r10: setup -14.7 ps and -101.5 ps), so setup and hold are
+# repaired again on the legal placement.
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
+repair_timing -hold -hold_margin 20
+repair_design -slew_margin 20 -cap_margin 20
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $pkx::reports/5_1_groute.hold_congestion.rpt
 
 # FILL
 # As in the tile: rows are filled before detailed routing, each flavour
