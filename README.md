@@ -90,10 +90,11 @@ Open:
   30 to 100 ps after the leaves they hang on.
 - Flat setup reads -135.1 ps on the same scan-input paths, through the
   tile's scan-in hold buffers.
-- Surviving mutants at the tile (an amplitude compare, a carry-save bit,
-  two reciprocal inversions and a lane's busy flag in its clock gate
-  enable) and at the top (a line buffer's read-pending flag stuck at 1)
-  need better tests; the thresholds are met.
+- Four mutants survive the sign-off's mutant check, and the thresholds are
+  met (tile 90.0% and 95.0%, top all and control draws above them). No
+  port-level test exists for them at the built size, for the reasons in
+  "Surviving mutants" below. The side-by-side simulations behind those
+  reasons ran outside the committed checks.
 - The restart and 1,025-row bench cases use one-beat rows for simulation
   speed.
 - The ECO stage (flow/pkx_top/eco.tcl) was tried twice on the routed top
@@ -116,6 +117,43 @@ RTL change needs a reason from a report, a review or a failing test,
 written in its commit and in its run record. With the freeze the
 specification's outline (tile die 127.66 x 65.07 um, top die 604.15 x
 242.46 um) is the die-area goal of each level.
+
+## Surviving mutants
+
+Each survivor leaves every port the same in every cycle after a reset of
+legal length, at W = 5. The argument has to be repeated when W changes.
+
+- Tile 9 and 26 invert the inverter that forms bit 0 of the Booth negation
+  word in the reciprocal's product stage (lanes 3 and 1), which moves ERR
+  by one. Over every positive D up to 8,191 the reciprocal then differs
+  for 24 values. A window's D is 10 y(0) + 5 (y(-1) + y(1)) - 10 (y(-2) +
+  y(2)), a multiple of 5 of at most 5,100, and the only multiples of 5
+  among the 24 are D = 15 x 2^k for k = 0 to 8. All nine normalise to
+  M = 61,440, where RM becomes 17,475 in place of 17,476. Both give the
+  width-table index 34, and DELTA8 = (56 S1 RM) >> (11 + E) is the same
+  for both at every E from 3 to 11 and every S1 from -765 to 765, so the
+  position, amplitude, width and live flag do not change. A Verilator run
+  of pkx_reciprocal over every D, and of pkx_lane_multiplier over 41,337
+  windows with both values (0 differ; 263 differ with RM = 17,460), gave
+  these figures.
+- Tile 109 holds lane 1's clock gate open (`reciprocal_busy` stuck at 1 in
+  its enable). Each pipeline stage's flag is the flag before it ANDed with
+  a data condition, and the gate is open whenever a window is at the
+  input, a flag is set, or reset is asserted. The added edges come only
+  while every flag is clear, and change only the data of empty stages,
+  which the result compare reads only while a lane's live flag is set.
+  Two tiles run side by side over 200,000 random cycles with 77 resets
+  differed on no port (3,425 differences with `reciprocal_busy` dropped
+  from the enable instead).
+- Top 91 holds `g_line_buffer[4].u_line_buffer.r` at 1, so the read data
+  register loads at every edge. The macro changes `rd_out` only at the
+  edge that ends a read, and the register's gate is open in the cycle
+  after every read and throughout reset, so both designs hold the same
+  data except after a read in the last cycle of the line buffer's reset.
+  The feeder blocks reads in the cycle after any reset cycle, so that read
+  needs a reset of exactly one cycle; the specification's minimum is 16.
+  Two line buffers side by side over 400,000 cycles differed nowhere with
+  resets of 2 or 16 cycles, and 987 times with one-cycle resets.
 
 ## Documents
 
