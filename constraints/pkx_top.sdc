@@ -107,9 +107,10 @@ set_output_delay {*}$core_clock -min 0 $other_outputs
 # top or inside a tile, and every such flop takes SI only while its scan
 # enable is high. The functional mode holds scan_en low, so no scan_in bit
 # reaches a register's state in this mode, and its setup paths at 1 ns are
-# false. Their hold checks stay. The shift mode times these paths in full.
-# checks/scan_in_cone.py proves the structure on the routed netlists of
-# both levels (make check-scan-in-cone).
+# false. Their hold checks stay, and so do the paths into the AXI4-Lite
+# registers' chain, which sign-off wants bounded as a crossing. The shift
+# mode times these paths in full. checks/scan_in_cone.py proves the
+# structure on the routed netlists of both levels (make check-scan-in-cone).
 if {$mode eq "func"} {
-  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -from [get_ports {scan_in[*]}] -to [get_clocks clk]
 }

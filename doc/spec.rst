@@ -450,7 +450,7 @@ Timing budgets
 
 Every register-to-register path is one cycle, and there are no multicycle
 paths. The one false path inside a clock is the setup check from
-``scan_in`` in the functional mode. Every ``scan_in`` bit ends on scan
+``scan_in`` to registers of ``clk`` in the functional mode. Every ``scan_in`` bit ends on scan
 inputs of mux-scan flops, at the top or inside a tile, and those flops
 select the scan input only while ``scan_en`` is high, which the functional
 mode holds low. ``make check-scan-in-cone`` proves this structure on the

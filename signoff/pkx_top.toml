@@ -46,3 +46,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched on the placed database"
+
+# SCAN INPUTS
+# The functional mode's false path from scan_in makes these ports
+# asynchronous there. Into a tile they end on the tile's own scan muxes,
+# which the held scan_en deselects.
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_tile_*.scan_in"]
+modes = ["func"]
+reason = "held scan input in the functional mode: every bit ends on a tile scan flop's SI, selected only while scan_en is high (make check-scan-in-cone)"

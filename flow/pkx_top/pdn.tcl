@@ -54,15 +54,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # up to 4 um along its rails, and sign-off read 1.7% of drop between a state
 # macro and the cells beside it (r09). Each SRAM gets its own M5 straps at
 # a 1.08 um pitch, which reach its rails within 0.5 um and join the core's
-# M6 straps above.
-set halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
-define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeregfile_64x64} -halo $halo -voltage_domains CORE
+# M6 straps above. The macro grid has no halo: with the rows' 2 um halo,
+# the core's M5 straps stopped short of the last rail beside each SRAM,
+# whose cells then read 9.8% of VDD drop over 70 um of M1 and M2 (r10).
+define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeregfile_64x64} -halo {0 0 0 0} -voltage_domains CORE
 add_pdn_stripe -grid sram -layer M5 -width [dict get $strap_width M5] \
   -spacing [dict get $strap_spacing M5] -pitch $sram_strap_pitch -offset $sram_strap_offset
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
 
 # TILES
+set halo [list $macro_halo $macro_halo $macro_halo $macro_halo]
 define_pdn_grid -name tile -macro -cells pkx_tile -halo $halo -voltage_domains CORE
 add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 
