@@ -104,8 +104,11 @@ $(TOP_DIR)/5_2_eco.odb: OPENROAD := openroad -no_init -no_splash -exit -threads 
 $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/stamps/eco.md5
 	$(call openroad_stage,$(TOP),$(TOP_DIR),5_2_eco,flow/pkx_top/eco.tcl)
 
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_2_eco.odb $(TOP_DIR)/stamps/final.md5
-	$(call openroad_stage,$(TOP),$(TOP_DIR),6_final,flow/lib/final.tcl,FINAL_FROM=5_2_eco)
+# The final stage takes the routed database as it stands until the ECO
+# stage routes clean (see the README); TOP_FINAL_FROM=5_2_eco puts it in.
+TOP_FINAL_FROM ?= 5_route
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/$(TOP_FINAL_FROM).odb $(TOP_DIR)/stamps/final.md5
+	$(call openroad_stage,$(TOP),$(TOP_DIR),6_final,flow/lib/final.tcl,FINAL_FROM=$(TOP_FINAL_FROM))
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
 

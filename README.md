@@ -189,13 +189,17 @@ machine.
 Each stage target saves a database under `build/`: `make tile-gds`,
 `make tile-final-views`, `make top-place`, `make top-cts`,
 `make top-route-global`, `make top-route`, `make top-eco`, `make top-gds`.
-`make signoff` builds both levels from the committed files to GDS, runs
-`signoff run --record` at both levels and every own check, and fails
+The top's final stage takes the routed database (`5_route`) unless
+`TOP_FINAL_FROM=5_2_eco` names the ECO stage. A stage is rebuilt when the
+content of its inputs changes; `md5sum -c build/pkx_*/stamps/*.md5` shows
+which. `make signoff` builds both levels from the committed files to GDS,
+runs `signoff run --record` at both levels and every own check, and fails
 unless both levels read SIGNOFF PASS and every check passes. The own
 checks also run alone: `make check-flat-timing`, `check-scan-tile`,
-`check-scan-top`, `check-reset`, `check-state-latency`,
-`check-floorplan-top` and `check-floorplan-routed`. The targets
-`check-flat-timing-fails`, `check-scan-fails`, `check-reset-fails`,
-`check-state-latency-fails`, `check-floorplan-fails` and
-`check-floorplan-top-fails` show each check rejecting a bad input from
-`tests/cases/`.
+`check-scan-top`, `check-scan-in-cone`, `check-reset`,
+`check-state-latency`, `check-tile-bench`, `check-floorplan-top` and
+`check-floorplan-routed`. The targets `check-flat-timing-fails`,
+`check-scan-fails`, `check-scan-in-cone-fails`, `check-reset-fails`,
+`check-state-latency-fails`, `check-tile-bench-fails`,
+`check-floorplan-fails` and `check-floorplan-top-fails` show each check
+rejecting a bad input from `tests/cases/`.
