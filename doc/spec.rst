@@ -473,11 +473,6 @@ clock pins, hung on the net of the register tree at which it switches
 nearest the mean of the top's flops. Its clock pins then see a short wire
 and a sharp edge, inside the 60 ps clock slew limit at TT.
 
-The tree builder leaves the spine's center 40 to 50 ps ahead of the west
-edge. After the tree, every leaf whose flops switch more than 20 ps before
-the mean of the top's flops gets one more buffer ahead of its flops, which
-narrows the spread of the top's flops from the early side.
-
 Port budgets count from the mean clock arrival: pixels 450 ps input delay,
 results 500 ps output delay (``m_axis_tready`` 500 ps input delay),
 AXI4-Lite 1,100 ps in and out on ``s_axil_aclk``. In shift mode every port

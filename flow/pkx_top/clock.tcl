@@ -181,55 +181,6 @@ pkx::read_tree_constraints $sdc $scan_enable
 
 # LEGALIZATION
 detailed_placement
-
-# EARLY LEAVES
-# The tree builder leaves the registers of the spine's center 40 to 50 ps
-# ahead of those at the west edge (r10: 440 to 555 ps over the top's
-# flops). Every leaf whose flops switch more than 20 ps before the mean
-# gets a buffer between its driver and its flops, which takes the earliest
-# top flop from 440 to 461 ps and leaves the latest where it was. The tree
-# is legalized first: before that, the gated trees of the spine read 20 ps
-# later than they are.
-set early_target [pkx::mean_arrival $clock_pin]
-set early_buffers 0
-foreach round {0 1} {
-  set early_leaves {}
-  foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} continue
-    set driver ""
-    set pins {}
-    set sum 0.0
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set master [$inst getMaster]
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* [$master getName]]} {
-        set pin [get_pins [$inst getName]/CLK]
-        lappend pins $pin
-        set sum [expr {$sum + [get_property $pin arrival_max_rise] - $source}]
-      }
-    }
-    if {$driver eq "" || ![llength $pins]} continue
-    if {[pkx::clock_root $driver] ne $clock_pin} continue
-    if {$sum / [llength $pins] > $early_target - 20.0} continue
-    lappend early_leaves [list [$net getName] $pins [[$driver getInst] getLocation]]
-  }
-  foreach leaf $early_leaves {
-    lassign $leaf name pins location
-    lassign $location x y
-    insert_buffer -buffer_cell BUFx8_ASAP7_75t_SL -net [get_nets $name] -load_pins $pins \
-      -buffer_name clkbuf_early_$early_buffers -net_name clknet_early_$early_buffers \
-      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    incr early_buffers
-  }
-  estimate_parasitics -placement
-  puts "clock: early leaves, round $round, [llength $early_leaves] buffers"
-}
-set core_mean [pkx::mean_arrival $clock_pin]
-puts [format "clock: %d early leaves delayed, flops' mean from %.1f to %.1f ps" $early_buffers $early_target $core_mean]
-
-detailed_placement
 utl::teeStringBegin
 set status [catch {check_placement -verbose} result]
 set messages [utl::teeStringEnd]
