@@ -15,7 +15,7 @@ macros).
 
 ![pkx_top after detailed routing](runs/pictures/pkx_top_route.png)
 
-`pkx_top` after detailed routing (run r09): the eight tiles in two rows,
+`pkx_top` after detailed routing (run r10): the eight tiles in two rows,
 the spine between them with the line buffers on its center line and the
 state macros beside the tile pins, and the pixel and result ports on the
 west and east edges.
@@ -33,30 +33,41 @@ view with a 10% derate and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks | r08, 1efb78d and de56172 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 22 checks pass; ir, drc, lvs, slack, clocks, electrical and levels fail (see Status). On the GDS streamed again, drc, lvs and levels pass | r09, 685a62f and 947ab48 |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks, repeated with the tile bench | r08 at 1efb78d; r10 at 9fae8b8 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, drc, lvs and levels among them; slack (hold), clocks and ir fail, and crossings, constrained, electrical and record fail on items that later commits mend (see Status) | r10 |
 | routed tile | setup and hold at SS and FF | setup +62.1 ps at SS; hold +37.5 ps at SS, +11.0 ps at FF; 0 router violations; DRC, LVS pass | r07, d4c2770 |
-| routed top | setup and hold at SS and FF | setup -33.7 ps (11 scan-input endpoints) at SS; hold -20.7 ps at FF (45 endpoints); 0 router violations | r09, 0175f98 |
-| flat timing | setup and hold across the hierarchy | setup -135.1 ps at SS in the functional mode; hold -24.7 ps at FF in both modes and +6.4 ps at SS; hold inside the tiles 4.0 ps worse than alone | r09 |
-| insertion delay | at most 595 ps | 571.7 ps at most, flat, SS | r09 |
-| skew | at most 100 ps | 152.6 ps (419.1 to 571.7 ps) | r09 |
+| routed top | setup and hold at SS and FF | setup +6.5 ps at SS; hold -8.7 ps at FF (6 SRAM data inputs) and -8.0 ps at SS (one AXI4-Lite input); 0 router violations | r10 |
+| flat timing | setup and hold across the hierarchy | setup +11.0 ps at SS in the functional mode; hold -8.0 ps at SS and -8.9 ps at FF; hold inside the tiles 2.0 ps worse than alone | r10 |
+| insertion delay | at most 595 ps | 549.9 ps at most, flat, SS | r10 |
+| skew | at most 100 ps | 124.8 ps (425.1 to 549.9 ps) | r10 |
 | throughput | 32 pixels a cycle | `pixels_per_cycle` 32 | r08 |
 | drain | 256 cycles a packet | `drain_cycles` 256 | r08 |
-| size | about 224,000 cells | 317,278 placed and routed (8 x 34,057 + 44,822) | r07, r09 |
+| size | about 224,000 cells | 317,568 placed and routed (8 x 34,057 + 45,112) | r10 |
 | tile outline | 2:1 at 58% | 125.5 x 62.9 um core, 57.7% placed (63.7% routed, with hold cells) | r04, r07 |
-| top outline | tiles, spine and strips | die 604.15 x 242.46 um, channels 10.15 um, spine 110.16 um | r09 |
-| pins | tile on one long edge; top by interface | tile 501 of 501 on the south edge; top 849 of 849 on their edges | r09 |
-| SLVT share | at most 32% a level | tile 1.1%, top 2.3% | r09 |
+| top outline | tiles, spine and strips | die 604.15 x 242.46 um, channels 10.15 um, spine 110.16 um | r10 |
+| pins | tile on one long edge; top by interface | tile 501 of 501 on the south edge; top 849 of 849 on their edges | r10 |
+| SLVT share | at most 32% a level | tile 1.1%, top 2.4% | r10 |
 | slice placement | 90% within 2 um | 3,180 of 3,180 (100%) | r07 |
-| scan | chains of at most 700 flops, one domain each | tile 8 chains of 572 to 573; top 14 of up to 649 plus 64 through the tiles; shift simulation 78 of 78 | r09 |
+| scan | chains of at most 700 flops, one domain each | tile 8 chains of 572 to 573; top 14 of up to 649 plus 64 through the tiles; shift simulation 78 of 78 | r10 |
 | reset | no control output unknown after reset | 12 of 12 outputs known (Icarus) | c72b70d |
 | state read to write-back | at most 60 cycles | 5 cycles at the tile pins | d03c835 |
 | coverage | 90% of lines and branches | tile 100% and 100% of the counted points (two exclusions with reasons), top 93.3% and 94.0% | r08 |
-| IR drop | 0.5% in the tile, 2.5% at the top | tile 0.36%; top 2.58% (VDD) and 2.76% (VSS) with the bump feed points | r08, r09 |
-| power | from the workload | tile 17.7 mW; top 175.6 mW at TT, the tiles included | r08, r09 |
-| port skew | 50 ps | 30 ps at most at the top | r09 |
+| IR drop | 0.5% in the tile, 2.5% at the top | tile 0.36%; top 9.77% (VDD, the row beside each SRAM) and 1.99% (VSS) with the bump feed points | r08, r10 |
+| power | from the workload | tile 17.7 mW; top 317.5 mW at TT, the tiles included | r08, r10 |
+| port skew | 50 ps | 65.7 ps at SS at the top | r10 |
 
 ## Status
+
+The figures above come from r10, built on a new machine from the RTL of
+the freeze and the files of commit 7f0a7f4 without the clock stage's
+early-leaf buffers (the clock stage of de4229b), and signed off with
+`signoff run signoff/pkx_top.toml -j 4` (record in
+runs/r10_top_sram_clock_w5.rst). Commit dedd50b changed the top's SDC, its
+crossing list and the SRAM macro grid after that run. The SDC and the
+crossing list were checked on r10 with `signoff run --only
+crossings,constrained,exceptions,sdc,slack`, and the grid only on a
+scratch grid. The run table's figures for the top come from a `--record`
+run of the checks that give figures, on the same database.
 
 Closed:
 
@@ -64,32 +75,43 @@ Closed:
   integration notes, models, case generator and the ten-run testbench.
 - The RTL of both levels at full size, built at W = 5 (r01).
 - `pkx_tile`: routed to GDS and signed off (SIGNOFF PASS, r08, commit
-  1efb78d), with coverage at 100% of the counted lines and branches.
+  1efb78d; repeated in r10 with the tile bench), with coverage at 100% of
+  the counted lines and branches.
 - `pkx_top`: placed, clock tree, routed with 0 router violations, GDS
-  (r09). Spine congestion, insertion delay, SLVT share, channels, pins and
-  scan pass.
+  (r10). Setup at SS, data slew, drc, lvs, levels, equiv, rtl, gate-level
+  simulation, power and mutants pass in sign-off. Spine congestion,
+  insertion delay, SLVT share, channels, pins and scan pass in the own
+  checks.
 - Own checks, each with a case that it must reject: floorplan and targets
   at both levels, placed and routed; flat timing with insertion and skew;
-  scan shift through every chain at both levels; the four-state reset
-  simulation; the state read to write-back bound. CI runs coverage and
-  the reset simulation.
+  scan shift through every chain at both levels; the scan-in cone behind
+  the functional mode's false path; the four-state reset simulation; the
+  state read to write-back bound; the tile bench. CI runs coverage and the
+  reset simulation.
 
 Open:
 
-- The top is not signed off. Its sign-off (r09) misses setup at SS by
-  33.7 ps on the scan inputs of the tiles, hold at FF by 20.7 ps on SRAM
-  data inputs, data slew on 54 drain entry inputs (468 ps against 320),
-  clock slew at TT on 159 clock pins (168 ps against 60), and IR drop.
-  Each stands in signoff/pending with its figure. LVS, DRC's cell check
-  and levels failed in that run on a GDS streamed without the tile's
-  abstract and on a tile run of an earlier stream; on the GDS streamed
-  again and the tile's repeated run, drc, lvs and levels pass (signoff run
-  --only drc,lvs,levels, commit 947ab48).
-- Skew across the hierarchy is 152.6 ps against 100 ps. The top's
-  ungated register tree spreads over 120 ps, and the SRAM clock pins sit
-  30 to 100 ps after the leaves they hang on.
-- Flat setup reads -135.1 ps on the same scan-input paths, through the
-  tile's scan-in hold buffers.
+- The top is not signed off. r10 misses hold by 8.7 ps at FF on 6 SRAM
+  data inputs and by 8.0 ps at SS (5.9 ps at TT) on one AXI4-Lite data
+  input, port skew (65.7 ps against 50 ps, the feeder's pixel registers on
+  the tree's latest leaves), clock slew at TT (148 ps against 60 ps on 139
+  pins) and IR drop on VDD. Each stands in signoff/pending with its
+  figure.
+- IR drop on VDD reads 9.77% in the last row of cells beside each SRAM,
+  where the SRAM grid's 2 um halo cut the core's M5 straps off that row's
+  rail. The grid without the halo (commit dedd50b) has not been through a
+  full run. VSS reads 1.99%.
+- The ECO stage (flow/pkx_top/eco.tcl) no longer starts from hundreds of
+  thousands of violations, but its detailed route did not finish on r10:
+  after a 32-minute first pass over the die it stood at 5,420 violations,
+  and it was stopped for time. The pre-ECO database is the routed top.
+- Skew across the hierarchy is 124.8 ps against 100 ps. The top's
+  register tree leaves the spine's center 40 to 50 ps ahead of the west
+  edge. Delaying the early leaves (r11) narrowed the spread at placement
+  but cost 30 ps of routed setup, and was taken out.
+- Power reads 317.5 mW at TT (r09: 175.6 mW): the 16 register files count
+  5.5 mW each from their Liberty internal power, against the 1.2 mW of the
+  specification's budget. Not analysed further.
 - Four mutants survive the sign-off's mutant check, and the thresholds are
   met (tile 90.0% and 95.0%, top all and control draws above them). No
   port-level test exists for them at the built size, for the reasons in
@@ -97,16 +119,8 @@ Open:
   reasons ran outside the committed checks.
 - The restart and 1,025-row bench cases use one-beat rows for simulation
   speed.
-- The ECO stage (flow/pkx_top/eco.tcl) was tried twice on the routed top
-  and stopped both times: its detailed route began from about 411,000
-  violations (r09). The pre-ECO database is the best routed top.
-- IR drop at the top is 2.58% on VDD and 2.76% on VSS against 2.5%, at
-  the south state macros of spine columns 0 and 2.
-- `make signoff` has not been run from a clean checkout; the figures above
-  come from the stage targets and sign-off runs named in the table. The
-  routed top was built from the RTL of commit 5549c73, whose drain differs
-  from the frozen RTL only in the form of one expression; sign-off's rtl
-  and equiv checks pass between the frozen RTL and that netlist.
+- `make signoff` has not been run from a clean checkout in one go; r10
+  rebuilt both levels from the committed files through the stage targets.
 
 ## RTL freeze
 
