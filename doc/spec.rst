@@ -470,8 +470,8 @@ The tree builder would balance the SRAMs with the tiles' clock pins, about
 190 ps ahead of the top's flops, so the SRAM clock pins are built into the
 register tree by hand. Each SRAM has a clock buffer of its own beside its
 clock pins, hung on the net of the register tree at which it switches
-nearest the mean of the top's flops. Its clock pins then see a short wire
-and a sharp edge, inside the 60 ps clock slew limit at TT.
+nearest the mean of the top's flops, so that its clock pins see a short
+wire.
 
 Port budgets count from the mean clock arrival: pixels 450 ps input delay,
 results 500 ps output delay (``m_axis_tready`` 500 ps input delay),

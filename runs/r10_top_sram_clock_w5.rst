@@ -51,7 +51,7 @@ cells                           45,112              45,148
 ==============================  ==================  ==================
 
 r11's routed setup misses are pixel inputs into the feeder's registers
-(``pix_data[285]`` to ``u_feeder.r[626]``, -23.0 ps), which also lead at
+(``pix_data[285]`` to ``u_feeder.r[626]``, -23.0 ps), which are also the worst at
 global route; their cause was not analysed. The early-leaf buffers narrow
 the spread but did not pay for themselves in slack, so r10 is the routed
 top that goes on, r11 was not signed off, and commit de4229b takes the

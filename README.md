@@ -197,8 +197,8 @@ levels side by side with the tile's flow through detailed placement and
 its floorplan check (and the check's own failure on a bad input), then the
 four-state reset simulation and its bad case, and `signoff run --early` on
 the placed tile and the synthesized top. On a clean clone with 15 cores,
-`make ci` took 661 s at commit de56172, while sign-off runs shared the
-machine.
+`make ci` took 661 s at commit de56172, and 1,695 s at commit 7e3b753
+run at low priority while an ECO and a sign-off run shared the machine.
 
 Each stage target saves a database under `build/`: `make tile-gds`,
 `make tile-final-views`, `make top-place`, `make top-cts`,
