@@ -120,7 +120,9 @@ Open:
 - The restart and 1,025-row bench cases use one-beat rows for simulation
   speed.
 - `make signoff` has not been run from a clean checkout in one go; r10
-  rebuilt both levels from the committed files through the stage targets.
+  rebuilt both levels through the stage targets from the files named
+  above, and the current top flow (SDC and SRAM grid of dedd50b) has not
+  been through a full run.
 
 ## RTL freeze
 
