@@ -143,6 +143,152 @@ foreach iterm $sram_pins {
 }
 puts [format "clock: SRAM clock pins at most %.1f ps from the core flops' mean" $sram_late]
 
+# LEAF BUFFERS
+# r10 read up to 148 ps of clock slew at TT (limit 60) on 139 register
+# clock pins. The nets behind them, read in this stage's database of r10,
+# were of two kinds: a leaf buffer left at its branch point 57 to 97 um
+# from a group of sinks a few um wide (the gated trees of the row and
+# window registers, and the AXI4-Lite registers), and a leaf whose sinks
+# spread over 65 to 138 um (clknet_leaf_159_clk_regs across spine columns
+# 2 and 3). Every tree net whose sinks read more than leaf_slew at SS here
+# is mended: its loads are cut, at the widest gap along the longer side,
+# into groups that span at most leaf_span (width plus height). The group
+# nearest the buffer keeps it, and the buffer moves to that group's centre
+# when it stands more than leaf_reach away; each other group gets a copy
+# of the buffer on the same input net, at its own centre. Every sink keeps
+# the same number of buffers above it. Nets with a tile's or an SRAM's
+# clock pin are left as they are: a first version that mended every
+# spread net moved the tile pins' arrivals apart by 70 ps (r12).
+set leaf_slew 50.0
+set leaf_span [ord::microns_to_dbu 40.0]
+set leaf_reach [ord::microns_to_dbu 15.0]
+
+proc pkx::load_groups {loads span} {
+  if {[llength $loads] < 2} { return [list $loads] }
+  set xs {}
+  set ys {}
+  foreach load $loads {
+    lappend xs [lindex $load 1]
+    lappend ys [lindex $load 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$width + $height <= $span} { return [list $loads] }
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set cut 1
+  set widest -1
+  for {set i 1} {$i < [llength $sorted]} {incr i} {
+    set gap [expr {[lindex $sorted $i $index] - [lindex $sorted [expr {$i - 1}] $index]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set cut $i
+    }
+  }
+  return [concat [pkx::load_groups [lrange $sorted 0 [expr {$cut - 1}]] $span] \
+                 [pkx::load_groups [lrange $sorted $cut end] $span]]
+}
+
+proc pkx::tree_buffer {inst} {
+  set master [$inst getMaster]
+  if {![string match BUF* [$master getName]]} { return 0 }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return 0 }
+  return [expr {[[$output getNet] getSigType] eq "CLOCK"}]
+}
+
+proc pkx::worst_sink_slew {} {
+  set worst 0.0
+  foreach pin [sta::all_registers -clock_pins] {
+    set slew [get_property $pin slew_max_rise]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  return $worst
+}
+
+estimate_parasitics -placement
+set slew_before [pkx::worst_sink_slew]
+set leaf_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set driver ""
+  set loads {}
+  set worst 0.0
+  set block_load 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { pkx::fail "clock: no location for a pin on [$net getName]" }
+    lappend loads [list $iterm $x $y]
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} { set block_load 1 }
+    if {[pkx::tree_buffer $inst]} continue
+    set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max_rise]
+    if {$slew ne "" && $slew > $worst} { set worst $slew }
+  }
+  if {$driver eq "" || $block_load || $worst <= $leaf_slew || [llength [$net getBTerms]]} continue
+  if {![pkx::tree_buffer [$driver getInst]]} continue
+  lappend leaf_nets [list $net $driver $loads]
+}
+set moved 0
+set copies 0
+foreach leaf $leaf_nets {
+  lassign $leaf net driver loads
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  lassign [$inst getLocation] driver_x driver_y
+  set half_x [expr {[$master getWidth] / 2}]
+  set half_y [expr {[$master getHeight] / 2}]
+  set groups {}
+  foreach group [pkx::load_groups $loads $leaf_span] {
+    set x 0
+    set y 0
+    foreach load $group {
+      incr x [lindex $load 1]
+      incr y [lindex $load 2]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set distance [expr {abs($x - $driver_x - $half_x) + abs($y - $driver_y - $half_y)}]
+    lappend groups [list $distance $x $y $group]
+  }
+  set groups [lsort -real -index 0 $groups]
+  lassign [lindex $groups 0] distance x y
+  if {$distance > $leaf_reach} {
+    $inst setLocation [expr {$x - $half_x}] [expr {$y - $half_y}]
+    $inst setPlacementStatus PLACED
+    incr moved
+  }
+  set input [[$inst findITerm A] getNet]
+  set index 0
+  foreach entry [lrange $groups 1 end] {
+    lassign $entry distance x y group
+    set name "[$inst getName]_split_$index"
+    set copy [odb::dbInst_create $block $master $name]
+    set copy_net [odb::dbNet_create $block "[$net getName]_split_$index"]
+    $copy_net setSigType CLOCK
+    if {[$net getNonDefaultRule] ne "NULL"} { $copy_net setNonDefaultRule [$net getNonDefaultRule] }
+    [$copy findITerm A] connect $input
+    [$copy findITerm Y] connect $copy_net
+    foreach load $group {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    $copy setLocation [expr {$x - $half_x}] [expr {$y - $half_y}]
+    $copy setPlacementStatus PLACED
+    incr index
+    incr copies
+  }
+}
+estimate_parasitics -placement
+set slew_after [pkx::worst_sink_slew]
+puts [format "clock: %d nets over %.0f ps, %d of their buffers moved to their sinks, %d buffer copies for sinks spread further; worst register clock slew %.1f ps before, %.1f ps after (SS, placement parasitics)" \
+  [llength $leaf_nets] $leaf_slew $moved $copies $slew_before $slew_after]
+
 # REGISTER PORT CLOCK
 # The AXI4-Lite clock has a few dozen flops, so its own tree is about
 # 300 ps shorter than the core's, while every transfer between the two
