@@ -91,8 +91,21 @@ set_output_delay {*}$core_clock -max $stream_budget $stream_outputs
 set_output_delay {*}$core_clock -min 0 $stream_outputs
 
 # REGISTER PORT
+# Each input's reference pin is the register nearest the clock's mean
+# arrival. In r10 sign-off that was u_registers.limits[12], the capture
+# flop of s_axil_wdata[12] itself: its early and late arrivals differ by
+# the 5% derates of a 480 ps clock path (65 ps at SS), with no
+# reconvergence credit, and hold missed by 8.0 ps, while the flow's
+# reference at global route (u_registers.s_axil_arready) read +30.9 ps.
+# The flow's repair stages therefore set PKX_REGISTER_HOLD_MARGIN and
+# repair these inputs against a minimum delay that much lower. Sign-off
+# leaves it unset and reads the budget as written.
+set register_hold_margin 0
+if {[info exists ::env(PKX_REGISTER_HOLD_MARGIN)]} {
+  set register_hold_margin $::env(PKX_REGISTER_HOLD_MARGIN)
+}
 set_input_delay {*}$register_clock -max $register_budget $register_inputs
-set_input_delay {*}$register_clock -min 0 $register_inputs
+set_input_delay {*}$register_clock -min [expr {-$register_hold_margin}] $register_inputs
 set_output_delay {*}$register_clock -max $register_budget $register_outputs
 set_output_delay {*}$register_clock -min 0 $register_outputs
 

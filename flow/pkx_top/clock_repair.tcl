@@ -2,6 +2,7 @@ source flow/lib/platform.tcl
 source flow/lib/stage.tcl
 source flow/lib/closure.tcl
 source flow/pkx_top/setup.tcl
+source flow/pkx_top/hold_cells.tcl
 
 pkx::open_stage 4_1_cts ""
 source $pkx::platform/liberty_suppressions.tcl
@@ -14,7 +15,9 @@ foreach corner {SS FF} {
 pkx::setup_tools
 pkx::set_wire_models
 pkx::set_routing $min_routing_layer $max_routing_layer $min_clock_layer $layer_adjustment
+set ::env(PKX_REGISTER_HOLD_MARGIN) $register_hold_margin_ps
 pkx::read_tree_constraints $sdc $scan_enable
+pkx::keep_hold_cells
 estimate_parasitics -placement
 
 # ELECTRICAL
@@ -32,6 +35,7 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 20
+pkx::keep_hold_cells
 repair_design -slew_margin 20 -cap_margin 20
 
 # LEGALIZATION
@@ -43,6 +47,7 @@ set messages [utl::teeStringEnd]
 if {$status} { pkx::fail "check_placement: $result" }
 
 # CHECKS
+pkx::release_hold_cells
 global_connect
 estimate_parasitics -placement
 pkx::require_constrained

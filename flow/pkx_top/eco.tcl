@@ -2,6 +2,7 @@ source flow/lib/platform.tcl
 source flow/lib/stage.tcl
 source flow/lib/closure.tcl
 source flow/pkx_top/setup.tcl
+source flow/pkx_top/hold_cells.tcl
 
 # EXTRACTION
 # extract_parasitics rewrites the wire of every routed net, and the new
@@ -41,7 +42,9 @@ set block [ord::get_db_block]
 # read for each corner. Without it the r09 route read +105.7 ps of setup
 # slack and -99.6 ps of hold, against -0.8 ps and -20.7 ps with it.
 foreach corner {SS FF} { read_spef -corner $corner $spef }
+set ::env(PKX_REGISTER_HOLD_MARGIN) $register_hold_margin_ps
 pkx::read_tree_constraints $sdc $scan_enable
+pkx::keep_hold_cells
 pkx::timing_summary $pkx::reports/5_2_eco.before.rpt
 report_checks -path_delay max -group_path_count 10 -format end > $pkx::reports/5_2_eco.before_paths.rpt
 report_checks -path_delay min -group_path_count 10 -format end >> $pkx::reports/5_2_eco.before_paths.rpt
@@ -64,6 +67,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 15
+pkx::keep_hold_cells
 
 # Taps and macros are locked already and stay so.
 set locked {}
@@ -242,6 +246,7 @@ close $handle
 puts "eco: detailed route from $first_violations violations after its first pass to $violations"
 if {$violations} { pkx::fail "the ECO's detailed route left $violations violations, see $drc_report" }
 
+pkx::release_hold_cells
 global_connect
 utl::teeStringBegin
 set status [catch {check_placement -verbose} result]

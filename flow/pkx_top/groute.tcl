@@ -2,6 +2,7 @@ source flow/lib/platform.tcl
 source flow/lib/stage.tcl
 source flow/lib/closure.tcl
 source flow/pkx_top/setup.tcl
+source flow/pkx_top/hold_cells.tcl
 
 pkx::open_stage 4_cts ""
 source $pkx::platform/liberty_suppressions.tcl
@@ -14,7 +15,9 @@ foreach corner {SS FF} {
 pkx::setup_tools
 pkx::set_wire_models
 pkx::set_routing $min_routing_layer $max_routing_layer $min_clock_layer $layer_adjustment
+set ::env(PKX_REGISTER_HOLD_MARGIN) $register_hold_margin_ps
 pkx::read_tree_constraints $sdc $scan_enable
+pkx::keep_hold_cells
 
 # GLOBAL ROUTE
 # M2 and M3 keep more room for pin access at the SRAM edges and in the
@@ -36,6 +39,7 @@ repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 repair_timing -hold -hold_margin 20
+pkx::keep_hold_cells
 
 # Setup repair removes and resizes buffers without looking at slew, and
 # the drain entries behind the return multiplexer then read 468 ps at
@@ -53,6 +57,7 @@ global_route -end_incremental -congestion_report_file $pkx::reports/5_1_groute.r
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 repair_timing -hold -hold_margin 20
+pkx::keep_hold_cells
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
@@ -74,6 +79,7 @@ set messages [utl::teeStringEnd]
 if {$status} { pkx::fail "check_placement: $result" }
 
 # CHECKS
+pkx::release_hold_cells
 global_connect
 estimate_parasitics -global_routing
 pkx::require_constrained

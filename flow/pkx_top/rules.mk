@@ -23,16 +23,17 @@ $(eval $(call content_stamp,$(TOP_DIR)/stamps/repair.md5,flow/pkx_top/repair.tcl
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/detail_place.md5,flow/pkx_top/detail_place.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/global_route.md5,flow/pkx_top/global_route.tcl flow/pkx_top/congestion_picture.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/clock.md5,flow/pkx_top/clock.tcl flow/pkx_top/clock_sinks.tcl flow/lib/closure.tcl))
-$(eval $(call content_stamp,$(TOP_DIR)/stamps/clock_repair.md5,flow/pkx_top/clock_repair.tcl))
-$(eval $(call content_stamp,$(TOP_DIR)/stamps/groute.md5,flow/pkx_top/groute.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/clock_repair.md5,flow/pkx_top/clock_repair.tcl flow/pkx_top/hold_cells.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/groute.md5,flow/pkx_top/groute.tcl flow/pkx_top/hold_cells.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/route.md5,flow/lib/route.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/final.md5,flow/lib/final.tcl))
-$(eval $(call content_stamp,$(TOP_DIR)/stamps/eco.md5,flow/pkx_top/eco.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/eco.md5,flow/pkx_top/eco.tcl flow/pkx_top/hold_cells.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/vt_eco.md5,flow/pkx_top/vt_eco.tcl))
 
 $(TOP_DIR)/stamps/views.md5: | $(TILE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-groute top-picture
-.PHONY: top-cts top-route-global top-route top-eco top-final top-gds
+.PHONY: top-cts top-route-global top-route top-eco top-vt-eco top-final top-gds
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
@@ -44,6 +45,7 @@ top-cts: $(TOP_DIR)/4_cts.odb
 top-route-global: $(TOP_DIR)/5_1_groute.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-eco: $(TOP_DIR)/5_2_eco.odb
+top-vt-eco: $(TOP_DIR)/5_2_vt.odb
 top-final: $(TOP_DIR)/6_final.odb
 top-gds: $(TOP_DIR)/6_final.gds
 
@@ -104,9 +106,19 @@ $(TOP_DIR)/5_2_eco.odb: OPENROAD := openroad -no_init -no_splash -exit -threads 
 $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/stamps/eco.md5
 	$(call openroad_stage,$(TOP),$(TOP_DIR),5_2_eco,flow/pkx_top/eco.tcl)
 
-# The final stage takes the routed database as it stands until the ECO
-# stage routes clean (see the README); TOP_FINAL_FROM=5_2_eco puts it in.
-TOP_FINAL_FROM ?= 5_route
+# VT ECO
+# The last hold misses are mended by Vt swaps on the routed database,
+# which need no routing (flow/pkx_top/vt_eco.tcl).
+$(TOP_DIR)/5_2_vt.odb: NUM_THREADS := $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/5_2_vt.odb: OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/5_2_vt.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/stamps/vt_eco.md5
+	$(call openroad_stage,$(TOP),$(TOP_DIR),5_2_vt,flow/pkx_top/vt_eco.tcl)
+
+# The final stage takes the database of the Vt ECO. The ECO stage with
+# new cells and routing does not route clean yet (see the README);
+# TOP_FINAL_FROM=5_2_eco puts it in, and TOP_FINAL_FROM=5_route leaves
+# both out.
+TOP_FINAL_FROM ?= 5_2_vt
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/$(TOP_FINAL_FROM).odb $(TOP_DIR)/stamps/final.md5
 	$(call openroad_stage,$(TOP),$(TOP_DIR),6_final,flow/lib/final.tcl,FINAL_FROM=$(TOP_FINAL_FROM))
 

@@ -64,3 +64,6 @@ set scan_enable_bin 25.0            ;# um, square regions of flops behind one en
 # PLACEMENT
 set place_density 0.50
 set setup_margin_ps 10
+# The AXI4-Lite inputs' hold is repaired against a minimum input delay this
+# much lower than the budget (see the REGISTER PORT section of the SDC).
+set register_hold_margin_ps 50

@@ -1,0 +1,148 @@
+source flow/lib/platform.tcl
+source flow/lib/stage.tcl
+source flow/lib/closure.tcl
+source flow/pkx_top/setup.tcl
+
+# VT ECO
+# The last hold misses of the routed top are mended without routing: a
+# cell on the data path of a missing endpoint takes the regular-Vt (RVT)
+# flavour of the same cell, which is slower. The kit's three flavours of
+# a cell have the same size and pins; their LEF macros differ only in the
+# Vt obstruction layers (LVTN and LVTP against RVTN and RVTP), so every
+# wire stays as routed. A swap stands only where setup through the cell
+# keeps vt_setup_floor_ps, and the stage stops when no endpoint misses
+# vt_hold_target_ps at SS, TT or FF or no cell is left to swap.
+set vt_hold_target_ps 3.0
+set vt_setup_floor_ps 15.0
+set vt_rounds 6
+
+# EXTRACTION
+# As in the ECO stage: extract_parasitics rewrites the wires of the
+# database it runs in, so the SPEF comes from a session of its own and
+# this session keeps the router's wires.
+set spef $pkx::block_dir/5_2_vt.before.spef
+set script $pkx::block_dir/5_2_vt.extract.tcl
+set handle [open $script w]
+puts $handle "read_db $pkx::block_dir/5_route.odb"
+puts $handle "define_process_corner -ext_model_index 0 X"
+puts $handle "extract_parasitics -ext_model_file $pkx::platform/rcx_patterns.rules"
+puts $handle "write_spef $spef"
+close $handle
+file delete $spef
+if {[catch {exec openroad -no_init -no_splash -exit -threads $pkx::threads $script >@ stdout 2>@ stderr} result]} {
+  pkx::fail "extraction of 5_route.odb: $result"
+}
+if {![file exists $spef]} { pkx::fail "extraction wrote no $spef" }
+
+# TIMING
+# Hold is judged at the three corners that sign-off reads. The SRAM views
+# are typical only and serve every corner, as in setup.tcl.
+set corners {SS TT FF}
+dict set macro_libs TT [list \
+  $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+  $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+  $tile_views/pkx_tile_TT.lib]
+pkx::open_stage 5_route ""
+source $pkx::platform/liberty_suppressions.tcl
+define_corners {*}$corners
+foreach corner $corners {
+  foreach lib [concat [pkx::liberty_files $corner] [dict get $macro_libs $corner]] {
+    read_liberty -corner $corner $lib
+  }
+}
+pkx::setup_tools
+foreach corner $corners { read_spef -corner $corner $spef }
+# The AXI4-Lite inputs keep the flow's margin: sign-off may take another
+# register as their reference pin (see the SDC).
+set ::env(PKX_REGISTER_HOLD_MARGIN) $register_hold_margin_ps
+pkx::read_tree_constraints $sdc $scan_enable
+pkx::timing_summary $pkx::reports/5_2_vt.before.rpt
+set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
+
+# The slower flavour of a cell, or "" for a cell that is RVT already or
+# has no flavours.
+proc pkx::slower_master {name} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $name -> base flavour]} { return "" }
+  set master [[ord::get_db] findMaster ${base}_ASAP7_75t_R]
+  if {$master eq "NULL"} { return "" }
+  return [$master getName]
+}
+
+# SWAPS
+set swaps {}
+set reverted 0
+for {set round 0} {$round < $vt_rounds} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $vt_hold_target_ps]
+  set count [llength $ends]
+  puts "vt eco: round $round, $count endpoints under $vt_hold_target_ps ps of hold"
+  if {!$count} break
+  # Path ends lose their graph once a cell changes, so each endpoint and
+  # the drivers on its data path, from the endpoint back to the launching
+  # register's output, are taken by name first.
+  set plan {}
+  foreach path_end $ends {
+    set end_pin [$path_end pin]
+    if {[sta::time_sta_ui [$path_end slack]] >= $vt_hold_target_ps} continue
+    # An output port's hold is the budget's and is left as it is.
+    if {[$end_pin is_top_level_port]} continue
+    set drivers {}
+    foreach pin [lrange [[$path_end path] pins] 1 end] {
+      if {[$pin is_top_level_port]} break
+      if {[get_property $pin is_clock]} break
+      if {[$pin is_driver]} { lappend drivers [get_full_name $pin] }
+    }
+    lappend plan [list [get_full_name $end_pin] $drivers]
+  }
+  set changed 0
+  foreach entry $plan {
+    lassign $entry end_name drivers
+    set end_pin [get_pins $end_name]
+    foreach name $drivers {
+      set slack_now [get_property $end_pin slack_min]
+      if {$slack_now >= $vt_hold_target_ps} break
+      set pin [get_pins $name]
+      set inst [$pin instance]
+      set old [get_property $inst ref_name]
+      set new [pkx::slower_master $old]
+      if {$new eq ""} continue
+      replace_cell $inst $new
+      set setup_through [get_property $pin slack_max]
+      set hold_after [get_property $end_pin slack_min]
+      if {$setup_through < $vt_setup_floor_ps || $hold_after <= $slack_now} {
+        replace_cell $inst $old
+        incr reverted
+        continue
+      }
+      lappend swaps [list [get_full_name $inst] $old $new $end_name $slack_now $hold_after $setup_through]
+      incr changed
+    }
+  }
+  if {!$changed} break
+}
+
+set handle [open $pkx::reports/5_2_vt.swaps.tsv w]
+puts $handle [join {instance from to endpoint hold_before_ps hold_after_ps setup_through_ps} \t]
+foreach swap $swaps {
+  lassign $swap inst old new end before after setup
+  puts $handle [join [list $inst $old $new $end [format %.1f $before] [format %.1f $after] [format %.1f $setup]] \t]
+}
+close $handle
+
+pkx::timing_summary $pkx::reports/5_2_vt.after.rpt
+report_checks -path_delay min -group_path_count 10 -format end > $pkx::reports/5_2_vt.after_paths.rpt
+report_checks -path_delay max -group_path_count 10 -format end >> $pkx::reports/5_2_vt.after_paths.rpt
+set remaining [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+
+pkx::save_stage 5_2_vt
+
+set handle [open $pkx::reports/5_2_vt.rpt w]
+puts $handle "stage 5_2_vt"
+puts $handle "cells_swapped [llength $swaps]"
+puts $handle "swaps_reverted $reverted"
+puts $handle [format "hold_wns_before_ps %.1f" $hold_before]
+puts $handle [format "setup_wns_before_ps %.1f" $setup_before]
+puts $handle [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $handle [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+puts $handle "hold_endpoints_below_zero $remaining"
+close $handle
