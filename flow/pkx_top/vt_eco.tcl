@@ -11,9 +11,13 @@ source flow/pkx_top/setup.tcl
 # Vt obstruction layers (LVTN and LVTP against RVTN and RVTP), so every
 # wire stays as routed. A swap stands only where setup through the cell
 # keeps vt_setup_floor_ps, and the stage stops when no endpoint misses
-# vt_hold_target_ps at SS, TT or FF or no cell is left to swap.
+# vt_hold_target_ps at SS, TT or FF or no cell is left to swap. Setup
+# misses are mended the same way the other way round: a cell on the path
+# of an endpoint under vt_setup_target_ps takes the next faster flavour
+# (RVT to LVT, LVT to SLVT) where hold through it keeps vt_hold_target_ps.
 set vt_hold_target_ps 3.0
 set vt_setup_floor_ps 15.0
+set vt_setup_target_ps 2.0
 set vt_rounds 6
 
 # EXTRACTION
@@ -69,22 +73,23 @@ proc pkx::slower_master {name} {
   return [$master getName]
 }
 
-# SWAPS
-set swaps {}
-set reverted 0
-for {set round 0} {$round < $vt_rounds} {incr round} {
-  set ends [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $vt_hold_target_ps]
-  set count [llength $ends]
-  puts "vt eco: round $round, $count endpoints under $vt_hold_target_ps ps of hold"
-  if {!$count} break
-  # Path ends lose their graph once a cell changes, so each endpoint and
-  # the drivers on its data path, from the endpoint back to the launching
-  # register's output, are taken by name first.
+proc pkx::faster_master {name} {
+  if {![regexp {^(.*)_ASAP7_75t_(L|R)$} $name -> base flavour]} { return "" }
+  set next [expr {$flavour eq "R" ? "L" : "SL"}]
+  set master [[ord::get_db] findMaster ${base}_ASAP7_75t_$next]
+  if {$master eq "NULL"} { return "" }
+  return [$master getName]
+}
+
+# The endpoints of the paths under a slack, each with the drivers on its
+# data path from the endpoint back to the launching register's output,
+# by name: path ends lose their graph once a cell changes. An output
+# port's slack is the budget's and is left as it is.
+proc pkx::endpoint_plan {side limit} {
   set plan {}
-  foreach path_end $ends {
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit] {
     set end_pin [$path_end pin]
-    if {[sta::time_sta_ui [$path_end slack]] >= $vt_hold_target_ps} continue
-    # An output port's hold is the budget's and is left as it is.
+    if {[sta::time_sta_ui [$path_end slack]] >= $limit} continue
     if {[$end_pin is_top_level_port]} continue
     set drivers {}
     foreach pin [lrange [[$path_end path] pins] 1 end] {
@@ -94,6 +99,16 @@ for {set round 0} {$round < $vt_rounds} {incr round} {
     }
     lappend plan [list [get_full_name $end_pin] $drivers]
   }
+  return $plan
+}
+
+# SWAPS
+set swaps {}
+set reverted 0
+for {set round 0} {$round < $vt_rounds} {incr round} {
+  set plan [pkx::endpoint_plan min $vt_hold_target_ps]
+  puts "vt eco: hold round $round, [llength $plan] endpoints under $vt_hold_target_ps ps"
+  if {![llength $plan]} break
   set changed 0
   foreach entry $plan {
     lassign $entry end_name drivers
@@ -121,18 +136,63 @@ for {set round 0} {$round < $vt_rounds} {incr round} {
   if {!$changed} break
 }
 
+for {set round 0} {$round < $vt_rounds} {incr round} {
+  set plan [pkx::endpoint_plan max $vt_setup_target_ps]
+  puts "vt eco: setup round $round, [llength $plan] endpoints under $vt_setup_target_ps ps"
+  if {![llength $plan]} break
+  set changed 0
+  foreach entry $plan {
+    lassign $entry end_name drivers
+    set end_pin [get_pins $end_name]
+    foreach name $drivers {
+      set slack_now [get_property $end_pin slack_max]
+      if {$slack_now >= $vt_setup_target_ps} break
+      set pin [get_pins $name]
+      set inst [$pin instance]
+      set old [get_property $inst ref_name]
+      set new [pkx::faster_master $old]
+      if {$new eq ""} continue
+      replace_cell $inst $new
+      set hold_through [get_property $pin slack_min]
+      set setup_after [get_property $end_pin slack_max]
+      if {$hold_through < $vt_hold_target_ps || $setup_after <= $slack_now} {
+        replace_cell $inst $old
+        incr reverted
+        continue
+      }
+      lappend swaps [list [get_full_name $inst] $old $new $end_name $slack_now $setup_after $hold_through]
+      incr changed
+    }
+  }
+  if {!$changed} break
+}
+
 set handle [open $pkx::reports/5_2_vt.swaps.tsv w]
-puts $handle [join {instance from to endpoint hold_before_ps hold_after_ps setup_through_ps} \t]
+puts $handle [join {instance from to endpoint slack_before_ps slack_after_ps other_side_through_ps} \t]
 foreach swap $swaps {
   lassign $swap inst old new end before after setup
   puts $handle [join [list $inst $old $new $end [format %.1f $before] [format %.1f $after] [format %.1f $setup]] \t]
 }
 close $handle
 
-pkx::timing_summary $pkx::reports/5_2_vt.after.rpt
+# After replace_cell the session's worst-slack figure can be stale: on r10
+# it read -1,218 ps of setup where the path search, and a fresh session
+# on the saved database, read +7.8 ps. The figures after the swaps are
+# therefore taken from the path search.
+proc pkx::path_wns {side} {
+  set worst ""
+  foreach path_end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  return $worst
+}
+set setup_after [pkx::path_wns max]
+set hold_after [pkx::path_wns min]
 report_checks -path_delay min -group_path_count 10 -format end > $pkx::reports/5_2_vt.after_paths.rpt
 report_checks -path_delay max -group_path_count 10 -format end >> $pkx::reports/5_2_vt.after_paths.rpt
-set remaining [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+set hold_remaining [llength [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
+set setup_remaining [llength [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1 -slack_max 0]]
 
 pkx::save_stage 5_2_vt
 
@@ -142,7 +202,8 @@ puts $handle "cells_swapped [llength $swaps]"
 puts $handle "swaps_reverted $reverted"
 puts $handle [format "hold_wns_before_ps %.1f" $hold_before]
 puts $handle [format "setup_wns_before_ps %.1f" $setup_before]
-puts $handle [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
-puts $handle [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $handle "hold_endpoints_below_zero $remaining"
+puts $handle [format "hold_wns_ps %.1f" $hold_after]
+puts $handle [format "setup_wns_ps %.1f" $setup_after]
+puts $handle "hold_endpoints_below_zero $hold_remaining"
+puts $handle "setup_endpoints_below_zero $setup_remaining"
 close $handle
