@@ -34,6 +34,7 @@ repair_design -slew_margin 20 -cap_margin 20 -max_wire_length $max_wire_um
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+pkx::release_hold_cells
 repair_timing -hold -hold_margin 20
 pkx::keep_hold_cells
 repair_design -slew_margin 20 -cap_margin 20

@@ -66,6 +66,7 @@ global_route -start_incremental
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 5 -skip_last_gasp
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+pkx::release_hold_cells
 repair_timing -hold -hold_margin 15
 pkx::keep_hold_cells
 

@@ -38,6 +38,7 @@ set_max_fanout 32 [current_design]
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
+pkx::release_hold_cells
 repair_timing -hold -hold_margin 20
 pkx::keep_hold_cells
 
@@ -56,6 +57,7 @@ global_route -end_incremental -congestion_report_file $pkx::reports/5_1_groute.r
 # repaired again on the legal placement.
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
+pkx::release_hold_cells
 repair_timing -hold -hold_margin 20
 pkx::keep_hold_cells
 repair_design -slew_margin 20 -cap_margin 20

@@ -4,10 +4,11 @@
 # the path into u_spine_column_2.u_state_ram_south_0 wdata_in[2], which
 # then read -9.4 ps of hold at FF after global route and -8.7 ps at
 # sign-off. Every cell that hold repair inserted (its names start with
-# hold) and every HB cell is marked dont-touch for the resizer while a
-# stage repairs, and released before global_connect, which skips
-# dont-touch cells and left 15,388 supply pins unconnected when the mark
-# stayed on (r12).
+# hold) and every HB cell is marked dont-touch for the resizer's
+# electrical and setup repair. The mark is taken off for hold repair,
+# which stopped with RSZ-3009 when a driver's loads were all marked
+# (r12), and before global_connect, which skips dont-touch cells and left
+# 15,388 supply pins unconnected when the mark stayed on (r12).
 proc pkx::hold_cells {} {
   set cells {}
   foreach inst [[ord::get_db_block] getInsts] {
