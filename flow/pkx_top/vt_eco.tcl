@@ -167,6 +167,65 @@ for {set round 0} {$round < $vt_rounds} {incr round} {
   if {!$changed} break
 }
 
+# SLEW
+# Data pins over the Liberty's transition limit (320 ps): r12 left three
+# at SS after routing (_22564_/A at 328 ps). The driver of such a pin's
+# net takes the next faster flavour, which drives harder, where hold
+# through it keeps vt_hold_target_ps; the swap stands only if the pin's
+# slew falls. The pins come from the checker's report with the design's
+# limit lowered to vt_slew_share of 320 ps, so that pins just under the
+# limit count too; the lowered limit lives in this session only.
+set vt_slew_share 0.95
+set_max_transition [expr {320.0 * $vt_slew_share}] [current_design]
+proc pkx::slew_pins {} {
+  utl::teeStringBegin
+  report_check_types -max_slew -violators
+  set text [utl::teeStringEnd]
+  set pins {}
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(\S+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+\(VIOLATED\)} $line -> pin limit slew slack]} {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+set slew_fixed 0
+set slew_left {}
+for {set round 0} {$round < 3} {incr round} {
+  set pins [pkx::slew_pins]
+  puts "vt eco: slew round $round, [llength $pins] pins over their limit"
+  if {![llength $pins]} break
+  set changed 0
+  set slew_left {}
+  foreach name $pins {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} { lappend slew_left $name; continue }
+    set driver ""
+    foreach candidate [get_pins -quiet -of_objects [get_nets -of_objects $pin]] {
+      if {[$candidate is_driver] && ![$candidate is_top_level_port]} { set driver $candidate }
+    }
+    if {$driver eq ""} { lappend slew_left $name; continue }
+    set inst [$driver instance]
+    set old [get_property $inst ref_name]
+    set new [pkx::faster_master $old]
+    if {$new eq ""} { lappend slew_left $name; continue }
+    set slew_now [get_property $pin slew_max]
+    replace_cell $inst $new
+    set slew_after [get_property $pin slew_max]
+    set hold_through [get_property $driver slack_min]
+    if {$hold_through < $vt_hold_target_ps || $slew_after >= $slew_now} {
+      replace_cell $inst $old
+      incr reverted
+      lappend slew_left $name
+      continue
+    }
+    lappend swaps [list [get_full_name $inst] $old $new $name $slew_now $slew_after $hold_through]
+    incr changed
+    incr slew_fixed
+  }
+  if {!$changed} break
+}
+
 set handle [open $pkx::reports/5_2_vt.swaps.tsv w]
 puts $handle [join {instance from to endpoint slack_before_ps slack_after_ps other_side_through_ps} \t]
 foreach swap $swaps {
@@ -206,4 +265,6 @@ puts $handle [format "hold_wns_ps %.1f" $hold_after]
 puts $handle [format "setup_wns_ps %.1f" $setup_after]
 puts $handle "hold_endpoints_below_zero $hold_remaining"
 puts $handle "setup_endpoints_below_zero $setup_remaining"
+puts $handle "slew_swaps $slew_fixed"
+puts $handle "slew_pins_left [llength [pkx::slew_pins]]"
 close $handle
