@@ -110,3 +110,23 @@ stage was not reached.
      - 0
      - 0
      - 86,359 (with tiles and macros)
+   * - `r10 <r10_top_sram_clock_w5.rst>`_
+     - 7f0a7f4 without early leaves (clock stage of de4229b)
+     - pkx_top, W = 5
+     - routing, GDS, full sign-off
+     - +6.5 (SS)
+     - 0
+     - -8.7 (FF), -8.0 (SS)
+     - 0
+     - 0
+     - not read
+   * - `r12 <r12_top_leaves_hold_vt_eco.rst>`_
+     - e2e4b05, Vt ECO at 6446423
+     - pkx_top, W = 5
+     - routing, Vt ECO, GDS, full sign-off
+     - +5.0 (SS)
+     - 0
+     - +7.4 (FF), +18.0 (SS)
+     - 0
+     - 0
+     - 86,445 (with tiles and macros)

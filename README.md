@@ -15,7 +15,7 @@ macros).
 
 ![pkx_top after detailed routing](runs/pictures/pkx_top_route.png)
 
-`pkx_top` after detailed routing (run r10): the eight tiles in two rows,
+`pkx_top` after detailed routing (run r12): the eight tiles in two rows,
 the spine between them with the line buffers on its center line and the
 state macros beside the tile pins, and the pixel and result ports on the
 west and east edges.
@@ -34,40 +34,36 @@ view with a 10% derate and are estimates.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks, repeated with the tile bench | r08 at 1efb78d; r10 at 9fae8b8 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 23 checks pass, drc, lvs and levels among them; slack (hold), clocks and ir fail, and crossings, constrained, electrical and record fail on items that later commits mend (see Status) | r10 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, drc and lvs among them; clocks is open on port skew and clock slew at TT; slack and ir fail only on pending rows that the run showed stale, and pass with them removed | r12 at 6446423 |
 | routed tile | setup and hold at SS and FF | setup +62.1 ps at SS; hold +37.5 ps at SS, +11.0 ps at FF; 0 router violations; DRC, LVS pass | r07, d4c2770 |
-| routed top | setup and hold at SS and FF | setup +6.5 ps at SS; hold -8.7 ps at FF (6 SRAM data inputs) and -8.0 ps at SS (one AXI4-Lite input); 0 router violations | r10 |
-| flat timing | setup and hold across the hierarchy | setup +11.0 ps at SS in the functional mode; hold -8.0 ps at SS and -8.9 ps at FF; hold inside the tiles 2.0 ps worse than alone | r10 |
-| insertion delay | at most 595 ps | 549.9 ps at most, flat, SS | r10 |
-| skew | at most 100 ps | 124.8 ps (425.1 to 549.9 ps) | r10 |
+| routed top | setup and hold at SS and FF | setup +5.0 ps at SS; hold +18.0 ps at SS, +15.2 ps at TT, +7.4 ps at FF, both modes; 0 router violations | r12 |
+| flat timing | setup and hold across the hierarchy | setup +17.8 ps at SS in the functional mode; hold +0.9 ps at SS and +5.2 ps at FF; hold inside the tiles 1.0 ps worse than alone | r12 |
+| insertion delay | at most 595 ps | 551.9 ps at most, flat, SS | r12 |
+| skew | at most 100 ps | 147.6 ps (404.4 to 551.9 ps) | r12 |
 | throughput | 32 pixels a cycle | `pixels_per_cycle` 32 | r08 |
 | drain | 256 cycles a packet | `drain_cycles` 256 | r08 |
-| size | about 224,000 cells | 317,568 placed and routed (8 x 34,057 + 45,112) | r10 |
+| size | about 224,000 cells | 317,877 placed and routed (8 x 34,057 + 45,421) | r12 |
 | tile outline | 2:1 at 58% | 125.5 x 62.9 um core, 57.7% placed (63.7% routed, with hold cells) | r04, r07 |
-| top outline | tiles, spine and strips | die 604.15 x 242.46 um, channels 10.15 um, spine 110.16 um | r10 |
-| pins | tile on one long edge; top by interface | tile 501 of 501 on the south edge; top 849 of 849 on their edges | r10 |
-| SLVT share | at most 32% a level | tile 1.1%, top 2.4% | r10 |
+| top outline | tiles, spine and strips | die 604.15 x 242.46 um, channels 10.15 um, spine 110.16 um | r12 |
+| pins | tile on one long edge; top by interface | tile 501 of 501 on the south edge; top 849 of 849 on their edges | r12 |
+| SLVT share | at most 32% a level | tile 1.1%, top 2.5% | r12 |
 | slice placement | 90% within 2 um | 3,180 of 3,180 (100%) | r07 |
-| scan | chains of at most 700 flops, one domain each | tile 8 chains of 572 to 573; top 14 of up to 649 plus 64 through the tiles; shift simulation 78 of 78 | r10 |
+| scan | chains of at most 700 flops, one domain each | tile 8 chains of 572 to 573; top 14 of up to 649 plus 64 through the tiles; shift simulation 78 of 78 | r12 |
 | reset | no control output unknown after reset | 12 of 12 outputs known (Icarus) | c72b70d |
 | state read to write-back | at most 60 cycles | 5 cycles at the tile pins | d03c835 |
 | coverage | 90% of lines and branches | tile 100% and 100% of the counted points (two exclusions with reasons), top 93.3% and 94.0% | r08 |
-| IR drop | 0.5% in the tile, 2.5% at the top | tile 0.36%; top 9.77% (VDD, the row beside each SRAM) and 1.99% (VSS) with the bump feed points | r08, r10 |
-| power | from the workload | tile 17.7 mW; top 317.5 mW at TT, the tiles included | r08, r10 |
-| port skew | 50 ps | 65.7 ps at SS at the top | r10 |
+| IR drop | 0.5% in the tile, 2.5% at the top | tile 0.36%; top 1.95% (VDD) and 2.03% (VSS) with the bump feed points | r08, r12 |
+| power | from the workload | tile 17.7 mW; top 318.0 mW at TT, the tiles included | r08, r12 |
+| port skew | 50 ps | 60.3 ps at SS at the top (33 of 622 port registers over) | r12 |
 
 ## Status
 
-The figures above come from r10, built on a new machine from the RTL of
-the freeze and the files of commit 7f0a7f4 without the clock stage's
-early-leaf buffers (the clock stage of de4229b), and signed off with
-`signoff run signoff/pkx_top.toml -j 4` (record in
-runs/r10_top_sram_clock_w5.rst). Commit dedd50b changed the top's SDC, its
-crossing list and the SRAM macro grid after that run. The SDC and the
-crossing list were checked on r10 with `signoff run --only
-crossings,constrained,exceptions,sdc,slack`, and the grid only on a
-scratch grid. The run table's figures for the top come from a `--record`
-run of the checks that give figures, on the same database.
+The top's figures above come from r12: the top's flow of commit 6446423
+from synthesis to GDS on the tile of r10, signed off with `signoff run
+signoff/pkx_top.toml --record -j 8` (record in
+runs/r12_top_leaves_hold_vt_eco.rst). Its stages up to the route ran at
+commit e2e4b05; the two later commits change only the Vt ECO stage, which
+ran at 6446423. The tile's figures come from r07, r08 and r10.
 
 Closed:
 
@@ -77,11 +73,23 @@ Closed:
 - `pkx_tile`: routed to GDS and signed off (SIGNOFF PASS, r08, commit
   1efb78d; repeated in r10 with the tile bench), with coverage at 100% of
   the counted lines and branches.
-- `pkx_top`: placed, clock tree, routed with 0 router violations, GDS
-  (r10). Setup at SS, data slew, drc, lvs, levels, equiv, rtl, gate-level
-  simulation, power and mutants pass in sign-off. Spine congestion,
-  insertion delay, SLVT share, channels, pins and scan pass in the own
-  checks.
+- `pkx_top` (r12): placed, clock tree, routed with 0 router violations, Vt
+  ECO, GDS. Setup and hold pass in sign-off at SS, TT and FF in both modes
+  (setup +5.0 ps at SS, hold +7.4 ps at FF), and so do data slew, IR drop
+  (VDD 1.95%, VSS 2.03% with the bump feed points), drc, lvs, levels,
+  equiv, rtl, gate-level simulation, power and mutants. Flat timing across
+  the hierarchy passes setup and hold in both modes, and insertion delay
+  is under its limit. Spine congestion, SLVT share, channels, pins and
+  scan pass in the own checks.
+- Hold closure (r12): the flow repairs the AXI4-Lite inputs against a
+  minimum delay 50 ps under the budget (sign-off takes a register near
+  the clock's mean as each input's reference pin, and in r10 that was the
+  capture flop itself); hold cells are kept from the resizer's electrical
+  and setup repair; and the Vt ECO stage (`5_2_vt`) mends the last setup,
+  hold and slew misses on the routed database by swapping cells between
+  Vt flavours of the same size and pins, with no routing. On r12 it
+  swapped 71 cells and took setup from -47.4 ps to +2.1 ps and hold from
+  -2.5 ps to +3.8 ps in its own reading.
 - Own checks, each with a case that it must reject: floorplan and targets
   at both levels, placed and routed; flat timing with insertion and skew;
   scan shift through every chain at both levels; the scan-in cone behind
@@ -91,27 +99,45 @@ Closed:
 
 Open:
 
-- The top is not signed off. r10 misses hold by 8.7 ps at FF on 6 SRAM
-  data inputs and by 8.0 ps at SS (5.9 ps at TT) on one AXI4-Lite data
-  input, port skew (65.7 ps against 50 ps, the feeder's pixel registers on
-  the tree's latest leaves), clock slew at TT (148 ps against 60 ps on 139
-  pins) and IR drop on VDD. Each stands in signoff/pending with its
-  figure.
-- IR drop on VDD reads 9.77% in the last row of cells beside each SRAM,
-  where the SRAM grid's 2 um halo cut the core's M5 straps off that row's
-  rail. The grid without the halo (commit dedd50b) has not been through a
-  full run. VSS reads 1.99%.
-- The ECO stage (flow/pkx_top/eco.tcl) no longer starts from hundreds of
-  thousands of violations, but its detailed route did not finish on r10:
-  after a 32-minute first pass over the die it stood at 5,420 violations,
-  and it was stopped for time. The pre-ECO database is the routed top.
-- Skew across the hierarchy is 124.8 ps against 100 ps. The top's
-  register tree leaves the spine's center 40 to 50 ps ahead of the west
-  edge. Delaying the early leaves (r11) narrowed the spread at placement
-  but cost 30 ps of routed setup, and was taken out.
-- Power reads 317.5 mW at TT (r09: 175.6 mW): the 16 register files count
-  5.5 mW each from their Liberty internal power, against the 1.2 mW of the
-  specification's budget. Not analysed further.
+- The top is not signed off. Its clocks check is open on two items, each
+  in signoff/pending with its figure: port skew, 60.3 ps at SS against
+  50 ps (r10: 65.7 ps), the feeder's pixel registers on the tree's latest
+  leaves; and clock slew at TT, 114.6 ps against 60 ps on 26 of 8,503
+  register clock pins (r10: 148 ps on 139), all on three gated leaves of
+  the row registers in spine columns 1 and 2, whose buffers stand 60 to
+  70 um from their flops. After the tree the leaf section, which mends
+  nets over 50 ps at SS with placement parasitics, did not take them (a
+  probe read 53.6 ps at most on them once it had run), and routed they
+  read about twice that. A mark on the buffer's distance from its
+  sinks, as in the section's first version, would take them.
+- Skew across the hierarchy is 147.6 ps against 100 ps (r10: 124.8 ps),
+  from 404.4 to 551.9 ps, inside the top's own tree: the earliest sinks
+  are the gated window registers of spine columns 2 and 3 (r10's earliest
+  sink read 425.1 ps; why these came earlier was not analysed), and the
+  latest are drain and state registers of spine columns 0 and 1; the
+  tiles' flops lie
+  between, from 432.5 to 488.3 ps. The feeder's pixel registers come last
+  after the tree (502 to 557 ps against a core mean of 487 ps), which
+  sets the port skew. Four ways to move the late leaves were tried on
+  r12's placement and none was kept (the run record gives their
+  figures). A sub-tree of its own for the pixel registers, with its tap
+  isolated, is the next thing to try; the early gated leaves want the
+  opposite, a delay cell at their clock gate.
+- The pixel inputs carry hold cells for FF that cost setup at SS (three
+  HB4xp67, about 130 ps each at SS, on the worst of them). The flow keeps
+  hold cells out of setup repair since r12, and the global-route stage
+  then read -49.2 ps of setup on those paths (r10: -21.7 ps); the Vt ECO
+  mended them by giving 64 of those cells their LVT flavour. Keeping hold
+  cells only from electrical repair, which is what turned them into
+  BUFx2 in r10, has not been run.
+- The ECO stage with new cells and routing (flow/pkx_top/eco.tcl) is not
+  in the flow: its detailed route on r10 stood at 5,420 violations after
+  a 32-minute first pass and was stopped. `TOP_FINAL_FROM=5_2_eco` names
+  it.
+- Power reads 318.0 mW at TT: the 16 register files count 5.5 mW each
+  from their Liberty internal power, against the 1.2 mW of the
+  specification's IR budget, which sign-off's IR check uses. Not analysed
+  further.
 - Four mutants survive the sign-off's mutant check, and the thresholds are
   met (tile 90.0% and 95.0%, top all and control draws above them). No
   port-level test exists for them at the built size, for the reasons in
@@ -119,10 +145,8 @@ Open:
   reasons ran outside the committed checks.
 - The restart and 1,025-row bench cases use one-beat rows for simulation
   speed.
-- `make signoff` has not been run from a clean checkout in one go; r10
-  rebuilt both levels through the stage targets from the files named
-  above, and the current top flow (SDC and SRAM grid of dedd50b) has not
-  been through a full run.
+- `make signoff` has not been run from a clean checkout in one go; r12
+  rebuilt the top through its stage targets on the existing tile build.
 
 ## RTL freeze
 
@@ -199,14 +223,15 @@ levels side by side with the tile's flow through detailed placement and
 its floorplan check (and the check's own failure on a bad input), then the
 four-state reset simulation and its bad case, and `signoff run --early` on
 the placed tile and the synthesized top. On a clean clone with 15 cores,
-`make ci` took 661 s at commit de56172, and 1,695 s at commit 7e3b753
-run at low priority while an ECO and a sign-off run shared the machine.
+`make ci` took 661 s at commit de56172, 835 s at 724c8f4, and 879 s at
+c921e14 run at low priority beside the top's global-route stage.
 
 Each stage target saves a database under `build/`: `make tile-gds`,
 `make tile-final-views`, `make top-place`, `make top-cts`,
-`make top-route-global`, `make top-route`, `make top-eco`, `make top-gds`.
-The top's final stage takes the routed database (`5_route`) unless
-`TOP_FINAL_FROM=5_2_eco` names the ECO stage. A stage is rebuilt when the
+`make top-route-global`, `make top-route`, `make top-vt-eco`, `make top-eco`,
+`make top-gds`. The top's final stage takes the Vt ECO's database
+(`5_2_vt`) unless `TOP_FINAL_FROM` names another (`5_route` leaves the
+ECO out, `5_2_eco` takes the ECO stage with routing). A stage is rebuilt when the
 content of its inputs changes; `md5sum -c build/pkx_*/stamps/*.md5` shows
 which. `make signoff` builds both levels from the committed files to GDS,
 runs `signoff run --record` at both levels and every own check, and fails
