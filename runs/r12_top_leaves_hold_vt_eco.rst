@@ -59,6 +59,10 @@ The feeder's pixel registers switch from 502 to 557 ps at this stage,
 those behind the clock-net repeater ``wire7976`` (one level more than the
 rest) latest, against a port-register mean of 504.5 ps.
 
+After the tree and its repair (``4_cts``, SS and FF, placement
+parasitics): setup -33.9 ps on the pixel inputs (r10: -28.4 ps), hold
++5.9 ps.
+
 Global route
 ------------
 

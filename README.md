@@ -223,8 +223,9 @@ levels side by side with the tile's flow through detailed placement and
 its floorplan check (and the check's own failure on a bad input), then the
 four-state reset simulation and its bad case, and `signoff run --early` on
 the placed tile and the synthesized top. On a clean clone with 15 cores,
-`make ci` took 661 s at commit de56172, 835 s at 724c8f4, and 879 s at
-c921e14 run at low priority beside the top's global-route stage.
+`make ci` took 661 s at commit de56172, 835 s at 724c8f4, 879 s at
+c921e14 run at low priority beside the top's global-route stage, and
+768 s at 799ae9d.
 
 Each stage target saves a database under `build/`: `make tile-gds`,
 `make tile-final-views`, `make top-place`, `make top-cts`,
