@@ -159,7 +159,16 @@ puts [format "clock: SRAM clock pins at most %.1f ps from the core flops' mean" 
 # the same number of buffers above it. Nets with a tile's or an SRAM's
 # clock pin are left as they are: a first version that mended every
 # spread net moved the tile pins' arrivals apart by 70 ps (r12).
+# The slew at this stage misses some: in r12 three gated leaves of the row
+# registers read under 50 ps here and 73 to 115 ps at TT at sign-off,
+# their BUFx24 buffers 46 to 60 um from sinks a few um apart. A net whose
+# loads are all registers and clock gates is therefore mended too when a
+# load stands more than leaf_wire from its buffer. The tree builder's
+# dummy loads (cells whose outputs drive nothing, such as clkload179 on
+# the worst of those nets, beside its buffer) are not counted, and move
+# with the buffer, so that the balance they give stays.
 set leaf_slew 50.0
+set leaf_wire [ord::microns_to_dbu 30.0]
 set leaf_span [ord::microns_to_dbu 40.0]
 set leaf_reach [ord::microns_to_dbu 15.0]
 
@@ -197,6 +206,20 @@ proc pkx::tree_buffer {inst} {
   return [expr {[[$output getNet] getSigType] eq "CLOCK"}]
 }
 
+# A dummy load of the tree builder: a cell on a clock net whose outputs
+# drive nothing.
+proc pkx::dummy_load {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock]} { return 0 }
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    incr outputs
+    if {[$iterm getNet] ne "NULL"} { return 0 }
+  }
+  return [expr {$outputs > 0}]
+}
+
 proc pkx::worst_sink_slew {} {
   set worst 0.0
   foreach pin [sta::all_registers -clock_pins] {
@@ -215,6 +238,8 @@ foreach net [$block getNets] {
   set loads {}
   set worst 0.0
   set block_load 0
+  set registers_only 1
+  set dummies {}
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
       set driver $iterm
@@ -222,21 +247,34 @@ foreach net [$block getNets] {
     }
     lassign [$iterm getAvgXY] found x y
     if {!$found} { pkx::fail "clock: no location for a pin on [$net getName]" }
-    lappend loads [list $iterm $x $y]
     set inst [$iterm getInst]
+    if {[pkx::dummy_load $inst]} {
+      lappend dummies $inst
+      continue
+    }
+    lappend loads [list $iterm $x $y]
     if {[[$inst getMaster] isBlock]} { set block_load 1 }
+    if {![[$inst getMaster] isSequential]} { set registers_only 0 }
     if {[pkx::tree_buffer $inst]} continue
     set slew [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slew_max_rise]
     if {$slew ne "" && $slew > $worst} { set worst $slew }
   }
-  if {$driver eq "" || $block_load || $worst <= $leaf_slew || [llength [$net getBTerms]]} continue
+  if {$driver eq "" || $block_load || [llength [$net getBTerms]] || ![llength $loads]} continue
   if {![pkx::tree_buffer [$driver getInst]]} continue
-  lappend leaf_nets [list $net $driver $loads]
+  set far 0
+  if {$registers_only} {
+    lassign [$driver getAvgXY] found driver_x driver_y
+    foreach load $loads {
+      if {abs([lindex $load 1] - $driver_x) + abs([lindex $load 2] - $driver_y) > $leaf_wire} { set far 1 }
+    }
+  }
+  if {$worst <= $leaf_slew && !$far} continue
+  lappend leaf_nets [list $net $driver $loads $dummies]
 }
 set moved 0
 set copies 0
 foreach leaf $leaf_nets {
-  lassign $leaf net driver loads
+  lassign $leaf net driver loads dummies
   set inst [$driver getInst]
   set master [$inst getMaster]
   lassign [$inst getLocation] driver_x driver_y
@@ -260,6 +298,12 @@ foreach leaf $leaf_nets {
   if {$distance > $leaf_reach} {
     $inst setLocation [expr {$x - $half_x}] [expr {$y - $half_y}]
     $inst setPlacementStatus PLACED
+    set dummy_x [expr {$x + $half_x}]
+    foreach dummy $dummies {
+      $dummy setLocation $dummy_x [expr {$y - $half_y}]
+      $dummy setPlacementStatus PLACED
+      incr dummy_x [[$dummy getMaster] getWidth]
+    }
     incr moved
   }
   set input [[$inst findITerm A] getNet]
@@ -286,8 +330,297 @@ foreach leaf $leaf_nets {
 }
 estimate_parasitics -placement
 set slew_after [pkx::worst_sink_slew]
-puts [format "clock: %d nets over %.0f ps, %d of their buffers moved to their sinks, %d buffer copies for sinks spread further; worst register clock slew %.1f ps before, %.1f ps after (SS, placement parasitics)" \
-  [llength $leaf_nets] $leaf_slew $moved $copies $slew_before $slew_after]
+puts [format "clock: %d nets over %.0f ps or with a register over %.0f um from the buffer, %d of their buffers moved to their sinks, %d buffer copies for sinks spread further; worst clock slew at a register or block pin %.1f ps before, %.1f ps after (SS, placement parasitics)" \
+  [llength $leaf_nets] $leaf_slew [ord::dbu_to_microns $leaf_wire] $moved $copies $slew_before $slew_after]
+
+# PORT REGISTER LEAVES
+# Sign-off holds the registers on the core clock's port paths within 50
+# ps (5% of the period) of the mean clock arrival at the registers. In
+# r12 the feeder's pixel registers at the west edge came up to 70 ps
+# after the core flops' mean at this stage and 60.3 ps after it at
+# sign-off: their branch runs east and back west (clkbuf_3_0_1_clk_regs at
+# x = 193 um, a repeater at x = 104 um, leaf buffers at x = 7 to 41 um).
+# Each leaf buffer of the ungated register tree that drives a port
+# register more than port_late after the core flops' mean is re-hung:
+# the late leaf buffers are grouped by location (at most port_span wide
+# and high, port_fanout buffers), and each group gets a tap buffer at its
+# centre, driven from a register-tree net within port_reach. Up to
+# port_tries nets are tried for each group, ranked by a predicted
+# arrival, each read after a new parasitic estimate; the one that leaves
+# the least excess is kept, and none if no try lowers it. The excess sums
+# the squares of the port registers' distances from the core flops' mean
+# beyond port_aim, so that a try counts its effect on every port
+# register, the ones on the net that the tap loads too. A tap's net drives only
+# tree buffers, and is no net above a tile's clock pin, so that no
+# register's clock pin and no tile sees a new load on its own net. The
+# section runs port_rounds times, since each tap loads the net it hangs
+# on and can make its other leaves late.
+set port_inputs {pix_* m_axis_tready}
+set port_outputs {m_axis_t*}
+set port_late 25.0
+set port_aim 30.0
+set port_span [ord::microns_to_dbu 40.0]
+set port_fanout 8
+set port_reach [ord::microns_to_dbu 100.0]
+set port_tries 6
+set port_rounds 2
+set port_tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+
+# The flops (not clock gates) on the paths from the inputs and to the
+# outputs.
+proc pkx::port_registers {inputs outputs} {
+  set registers [dict create]
+  foreach path [find_timing_paths -from [get_ports $inputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    set pin [$path pin]
+    if {[$pin is_top_level_port]} continue
+    dict set registers [get_full_name [$pin instance]] 1
+  }
+  foreach path [find_timing_paths -to [get_ports $outputs] -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+    foreach pin [[$path path] pins] {
+      if {[$pin is_top_level_port]} continue
+      if {[get_property $pin is_clock]} {
+        dict set registers [get_full_name [$pin instance]] 1
+        break
+      }
+    }
+  }
+  set block [ord::get_db_block]
+  set insts {}
+  foreach name [dict keys $registers] {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} { set inst [$block findInst $name] }
+    if {$inst eq "NULL"} { pkx::fail "clock: port register $name not in the database" }
+    if {[$inst findITerm CLK] eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+    lappend insts $inst
+  }
+  if {![llength $insts]} { pkx::fail "clock: no port registers found" }
+  return $insts
+}
+
+proc pkx::clock_arrival {iterm source} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq ""} { pkx::fail "clock: no arrival at [get_full_name $pin]" }
+  return [expr {$arrival - $source}]
+}
+
+# Port registers' arrivals against the core flops' mean: a list of
+# {min mean max distance worst_register core_mean leaves excess}, where
+# distance is the largest distance from the mean, leaves maps each leaf
+# net to the latest arrival of its port registers, and excess sums the
+# squares of each register's distance beyond port_aim.
+proc pkx::port_arrivals {registers source clock_pin} {
+  set core_mean [pkx::mean_arrival $clock_pin]
+  set values {}
+  set leaves [dict create]
+  set distance -1.0
+  set worst ""
+  set excess 0.0
+  foreach inst $registers {
+    set iterm [$inst findITerm CLK]
+    set arrival [pkx::clock_arrival $iterm $source]
+    lappend values $arrival
+    set beyond [expr {abs($arrival - $core_mean) - $::port_aim}]
+    if {$beyond > 0} { set excess [expr {$excess + $beyond * $beyond}] }
+    if {abs($arrival - $core_mean) > $distance} {
+      set distance [expr {abs($arrival - $core_mean)}]
+      set worst [$inst getName]
+    }
+    set net [$iterm getNet]
+    if {![dict exists $leaves $net] || [dict get $leaves $net] < $arrival} { dict set leaves $net $arrival }
+  }
+  set sum 0.0
+  foreach value $values { set sum [expr {$sum + $value}] }
+  return [list [tcl::mathfunc::min {*}$values] [expr {$sum / [llength $values]}] \
+    [tcl::mathfunc::max {*}$values] $distance $worst $core_mean $leaves $excess]
+}
+
+proc pkx::net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc pkx::port_report {label registers source clock_pin} {
+  lassign [pkx::port_arrivals $registers $source $clock_pin] low mean high distance worst core_mean
+  puts [format "clock: %s: %d port registers at %.1f/%.1f/%.1f ps, core flops' mean %.1f ps, at most %.1f ps from it (%s)" \
+    $label [llength $registers] $low $mean $high $core_mean $distance $worst]
+}
+
+# A tap buffer named name on net, at x y, that drives the leaf buffers
+# of group.
+proc pkx::build_tap {name net group x y master} {
+  set block [ord::get_db_block]
+  set tap [odb::dbInst_create $block $master $name]
+  set tap_net [odb::dbNet_create $block [regsub {^clkbuf_} $name clknet_]]
+  $tap_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} { $tap_net setNonDefaultRule [$net getNonDefaultRule] }
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $tap_net
+  $tap setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $tap setPlacementStatus PLACED
+  foreach member $group {
+    set input [[lindex $member 0] findITerm A]
+    $input disconnect
+    $input connect $tap_net
+  }
+  return $tap
+}
+
+proc pkx::remove_tap {tap parents group} {
+  set tap_net [[$tap findITerm Y] getNet]
+  foreach member $group parent $parents {
+    set input [[lindex $member 0] findITerm A]
+    $input disconnect
+    $input connect $parent
+  }
+  odb::dbInst_destroy $tap
+  odb::dbNet_destroy $tap_net
+}
+
+# The nets above the tiles' clock pins.
+set tile_nets [dict create]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || [[$inst getMaster] getName] in {fakeram7_64x256 fakeregfile_64x64}} continue
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ne "clk"} continue
+    set net [$iterm getNet]
+    for {set depth 0} {$net ne "NULL" && $depth < 64} {incr depth} {
+      dict set tile_nets $net 1
+      set driver [pkx::net_driver $net]
+      if {$driver eq ""} break
+      set input [[$driver getInst] findITerm A]
+      if {$input eq "NULL"} break
+      set net [$input getNet]
+    }
+  }
+}
+
+estimate_parasitics -placement
+set port_regs [pkx::port_registers $port_inputs $port_outputs]
+pkx::port_report "before the port leaf section" $port_regs $source $clock_pin
+set taps 0
+set tap_index 0
+for {set round 0} {$round < $port_rounds} {incr round} {
+  lassign [pkx::port_arrivals $port_regs $source $clock_pin] low mean high distance worst core_mean port_leaves
+  # Late leaf buffers of the ungated register tree, not yet on a tap.
+  set late {}
+  dict for {net arrival} $port_leaves {
+    if {$arrival <= $core_mean + $port_late} continue
+    set driver [pkx::net_driver $net]
+    if {$driver eq "" || ![pkx::tree_buffer [$driver getInst]]} continue
+    if {[pkx::clock_gated $driver] || [pkx::clock_root $driver] ne $clock_pin} continue
+    set leaf [$driver getInst]
+    set parent_driver [pkx::net_driver [[$leaf findITerm A] getNet]]
+    if {$parent_driver ne "" && [string match clkbuf_port_* [[$parent_driver getInst] getName]]} continue
+    lassign [[$leaf findITerm A] getAvgXY] found x y
+    lappend late [list $leaf $x $y]
+  }
+  # Candidate nets: register-tree nets that drive only tree buffers and
+  # clock-tree dummy loads, with no block pin and no port, and no net
+  # above a tile's clock pin.
+  set candidates {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] || [dict exists $tile_nets $net]} continue
+    set driver [pkx::net_driver $net]
+    if {$driver eq "" || ![pkx::tree_buffer [$driver getInst]]} continue
+    set ok 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[$iterm getInst] getMaster]
+      if {[$master isBlock] || [$master isSequential]} { set ok 0; break }
+    }
+    if {!$ok} continue
+    if {[pkx::clock_gated $driver] || [pkx::clock_root $driver] ne $clock_pin} continue
+    lappend candidates $net
+  }
+  # Groups of at most port_fanout buffers within port_span.
+  set port_groups {}
+  foreach group [pkx::load_groups $late $port_span] {
+    while {[llength $group] > $port_fanout} {
+      lappend port_groups [lrange $group 0 [expr {$port_fanout - 1}]]
+      set group [lrange $group $port_fanout end]
+    }
+    if {[llength $group]} { lappend port_groups $group }
+  }
+  puts "clock: port leaf round $round: [llength $late] late leaf buffers in [llength $port_groups] groups, [llength $candidates] candidate nets"
+  foreach group $port_groups {
+    set x 0
+    set y 0
+    set latest 0.0
+    set leaf_stage 0.0
+    foreach entry $group {
+      incr x [lindex $entry 1]
+      incr y [lindex $entry 2]
+      set leaf [lindex $entry 0]
+      set arrival [dict get $port_leaves [[$leaf findITerm Y] getNet]]
+      if {$arrival > $latest} {
+        set latest $arrival
+        set leaf_stage [expr {$arrival - [pkx::clock_arrival [$leaf findITerm A] $source]}]
+      }
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    set parents {}
+    foreach entry $group {
+      lappend parents [[[lindex $entry 0] findITerm A] getNet]
+    }
+    # The tap's stage is taken as the leaf buffer's own delay plus 0.25
+    # ps per um from the candidate's driver, to rank the nets.
+    set ranked {}
+    foreach net $candidates {
+      if {$net in $parents} continue
+      set driver [pkx::net_driver $net]
+      lassign [$driver getAvgXY] found driver_x driver_y
+      set reach [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
+      if {$reach > $port_reach} continue
+      set predicted [expr {[pkx::clock_arrival $driver $source] + 2 * $leaf_stage + 0.25 * [ord::dbu_to_microns $reach]}]
+      lappend ranked [list [expr {abs($predicted - $core_mean)}] $net $predicted]
+    }
+    set ranked [lrange [lsort -real -index 0 $ranked] 0 [expr {$port_tries - 1}]]
+    lassign [pkx::port_arrivals $port_regs $source $clock_pin] low mean high before - - - before_excess
+    set best ""
+    set best_excess $before_excess
+    foreach entry $ranked {
+      lassign $entry score net predicted
+      set tap [pkx::build_tap clkbuf_port_${tap_index}_trial $net $group $x $y $port_tap_master]
+      estimate_parasitics -placement
+      lassign [pkx::port_arrivals $port_regs $source $clock_pin] low mean high after worst - - excess
+      set group_arrival [pkx::clock_arrival [[lindex $group 0 0] findITerm Y] $source]
+      puts [format "clock: port group %d (%d leaf buffers at %.1f, %.1f um) from %s: a leaf at %.1f ps (predicted %.1f, %.1f before); port registers at most %.1f ps from the core mean (%s), excess %.0f (%.1f ps and %.0f before)" \
+        $tap_index [llength $group] [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] [$net getName] \
+        $group_arrival $predicted $latest $after $worst $excess $before $before_excess]
+      if {$excess < $best_excess} {
+        set best_excess $excess
+        set best $net
+      }
+      pkx::remove_tap $tap $parents $group
+    }
+    if {$best ne ""} {
+      pkx::build_tap clkbuf_port_$tap_index $best $group $x $y $port_tap_master
+      incr taps
+      puts "clock: port group $tap_index on clkbuf_port_$tap_index from [$best getName]"
+    }
+    estimate_parasitics -placement
+    incr tap_index
+  }
+}
+# A leaf buffer's old driver can be left with no load.
+set emptied 0
+foreach inst [$block getInsts] {
+  if {![pkx::tree_buffer $inst]} continue
+  set net [[$inst findITerm Y] getNet]
+  set loads 0
+  foreach iterm [$net getITerms] { if {![$iterm isOutputSignal]} { incr loads } }
+  if {$loads} continue
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr emptied
+}
+estimate_parasitics -placement
+puts "clock: $taps port taps, $emptied tree buffers left without loads removed"
+pkx::port_report "after the port leaf section (SS, placement parasitics)" $port_regs $source $clock_pin
 
 # REGISTER PORT CLOCK
 # The AXI4-Lite clock has a few dozen flops, so its own tree is about
