@@ -19,6 +19,41 @@ set ::env(PKX_REGISTER_HOLD_MARGIN) $register_hold_margin_ps
 pkx::read_tree_constraints $sdc $scan_enable
 pkx::keep_hold_cells
 
+# LEGALIZATION
+# The AXI4-Lite ports sit at the north end of the channel between tiles 2
+# and 4, where the strip beside the channel's hard blockage (10.15 by 8.1
+# um) holds their port buffers, AXI4-Lite flops, about 90 hold cells and
+# the register clock's delay buffers. In r13 the first legalization after
+# repair found no site there for the clock tree's BUFx24
+# delaybuf_1_s_axil_aclk (DPL-0036). The clock tree's buffers, inverters
+# and dummy loads are FIRM through this stage, so that legalization moves
+# the new cells around them and the tree keeps the balance of the clock
+# stage. Should a cell still find no site within the legalizer's reach
+# (500 sites by 100 rows, 27 by 27 um), it runs again with legal_reach
+# (um, across and up or down), which reaches past the channel's 57 um
+# blockage, and the log says so.
+set legal_reach {27 100}
+set clock_cells {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isSequential] || [$inst getPlacementStatus] ne "PLACED"} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+      lappend clock_cells $inst
+      $inst setPlacementStatus FIRM
+      break
+    }
+  }
+}
+puts "legalization: [llength $clock_cells] clock tree cells FIRM"
+
+proc pkx::legalize {} {
+  if {![catch {detailed_placement} result]} return
+  puts "legalization: $result; again with a reach of $::legal_reach um"
+  detailed_placement -max_displacement $::legal_reach
+}
+
 # GLOBAL ROUTE
 # M2 and M3 keep more room for pin access at the SRAM edges and in the
 # channels, where the cells of the spine are densest.
@@ -47,7 +82,7 @@ pkx::keep_hold_cells
 # sign-off (r09, limit 320). Electrical repair runs once more after it.
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
-detailed_placement
+pkx::legalize
 global_route -end_incremental -congestion_report_file $pkx::reports/5_1_groute.repair_congestion.rpt
 
 # SECOND PASS
@@ -62,7 +97,7 @@ repair_timing -hold -hold_margin 20
 pkx::keep_hold_cells
 repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
-detailed_placement
+pkx::legalize
 global_route -end_incremental -congestion_report_file $pkx::reports/5_1_groute.hold_congestion.rpt
 
 # FILL
@@ -82,6 +117,7 @@ if {$status} { pkx::fail "check_placement: $result" }
 
 # CHECKS
 pkx::release_hold_cells
+foreach inst $clock_cells { $inst setPlacementStatus PLACED }
 global_connect
 estimate_parasitics -global_routing
 pkx::require_constrained
