@@ -130,3 +130,13 @@ stage was not reached.
      - 0
      - 0
      - 86,445 (with tiles and macros)
+   * - `r13 <r13_top_port_taps.rst>`_
+     - c3497b2 (clock stage at a352563)
+     - pkx_top, W = 5
+     - clock tree to GDS on r12's placement, full sign-off (SIGNOFF OPEN)
+     - +6.6 (SS)
+     - 0
+     - +3.5 (FF), +33.5 (SS)
+     - 0
+     - 0
+     - 8,082 in cells, 77,978 in tiles and macros (sign-off figures)

@@ -15,7 +15,7 @@ macros).
 
 ![pkx_top after detailed routing](runs/pictures/pkx_top_route.png)
 
-`pkx_top` after detailed routing (run r12): the eight tiles in two rows,
+`pkx_top` after detailed routing (run r13): the eight tiles in two rows,
 the spine between them with the line buffers on its center line and the
 state macros beside the tile pins, and the pixel and result ports on the
 west and east edges.
@@ -34,36 +34,39 @@ view with a 10% derate and are estimates.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks, repeated with the tile bench | r08 at 1efb78d; r10 at 9fae8b8 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF FAIL: 26 checks pass, drc and lvs among them; clocks is open on port skew and clock slew at TT; slack and ir fail only on pending rows that the run showed stale, and pass with them removed | r12 at 6446423 |
+| sign-off, top | SIGNOFF PASS | SIGNOFF OPEN: 28 checks pass, drc, lvs, slack and ir among them; clocks is open on port skew and on clock slew at TT (signoff/pending) | r13 at c3497b2 |
 | routed tile | setup and hold at SS and FF | setup +62.1 ps at SS; hold +37.5 ps at SS, +11.0 ps at FF; 0 router violations; DRC, LVS pass | r07, d4c2770 |
-| routed top | setup and hold at SS and FF | setup +5.0 ps at SS; hold +18.0 ps at SS, +15.2 ps at TT, +7.4 ps at FF, both modes; 0 router violations | r12 |
-| flat timing | setup and hold across the hierarchy | setup +17.8 ps at SS in the functional mode; hold +0.9 ps at SS and +5.2 ps at FF; hold inside the tiles 1.0 ps worse than alone | r12 |
-| insertion delay | at most 595 ps | 551.9 ps at most, flat, SS | r12 |
-| skew | at most 100 ps | 147.6 ps (404.4 to 551.9 ps) | r12 |
+| routed top | setup and hold at SS and FF | setup +6.6 ps at SS; hold +33.5 ps at SS, +24.2 ps at TT, +3.5 ps at FF, both modes; 0 router violations | r13 |
+| flat timing | setup and hold across the hierarchy | setup +8.2 ps at SS in the functional mode; hold +31.0 ps at SS and +1.2 ps at FF; hold inside the tiles 3.9 ps worse than alone at SS | r13 |
+| insertion delay | at most 595 ps | 574.3 ps at most, flat, SS | r13 |
+| skew | at most 100 ps | 166.3 ps (408.0 to 574.3 ps); r12 147.6 ps | r13 |
 | throughput | 32 pixels a cycle | `pixels_per_cycle` 32 | r08 |
 | drain | 256 cycles a packet | `drain_cycles` 256 | r08 |
-| size | about 224,000 cells | 317,877 placed and routed (8 x 34,057 + 45,421) | r12 |
+| size | about 224,000 cells | 317,438 placed and routed (8 x 34,057 + 44,982) | r13 |
 | tile outline | 2:1 at 58% | 125.5 x 62.9 um core, 57.7% placed (63.7% routed, with hold cells) | r04, r07 |
-| top outline | tiles, spine and strips | die 604.15 x 242.46 um, channels 10.15 um, spine 110.16 um | r12 |
-| pins | tile on one long edge; top by interface | tile 501 of 501 on the south edge; top 849 of 849 on their edges | r12 |
-| SLVT share | at most 32% a level | tile 1.1%, top 2.5% | r12 |
+| top outline | tiles, spine and strips | die 604.15 x 242.46 um, channels 10.15 um, spine 110.16 um | r13 |
+| pins | tile on one long edge; top by interface | tile 501 of 501 on the south edge; top 849 of 849 on their edges | r13 |
+| SLVT share | at most 32% a level | tile 1.1%, top 2.5% | r13 |
 | slice placement | 90% within 2 um | 3,180 of 3,180 (100%) | r07 |
-| scan | chains of at most 700 flops, one domain each | tile 8 chains of 572 to 573; top 14 of up to 649 plus 64 through the tiles; shift simulation 78 of 78 | r12 |
+| scan | chains of at most 700 flops, one domain each | tile 8 chains of 572 to 573; top 14 of up to 649 plus 64 through the tiles; shift simulation 78 of 78 | r13 |
 | reset | no control output unknown after reset | 12 of 12 outputs known (Icarus) | c72b70d |
 | state read to write-back | at most 60 cycles | 5 cycles at the tile pins | d03c835 |
 | coverage | 90% of lines and branches | tile 100% and 100% of the counted points (two exclusions with reasons), top 93.3% and 94.0% | r08 |
-| IR drop | 0.5% in the tile, 2.5% at the top | tile 0.36%; top 1.95% (VDD) and 2.03% (VSS) with the bump feed points | r08, r12 |
-| power | from the workload | tile 17.7 mW; top 318.0 mW at TT, the tiles included | r08, r12 |
-| port skew | 50 ps | 60.3 ps at SS at the top (33 of 622 port registers over) | r12 |
+| IR drop | 0.5% in the tile, 2.5% at the top | tile 0.36%; top 1.95% (VDD) and 2.03% (VSS) with the bump feed points | r08, r13 |
+| power | from the workload | tile 17.7 mW; top 318.4 mW at TT, the tiles included | r08, r13 |
+| port skew | 50 ps | 80.3 ps at SS at the top (197 of 622 port registers over); r12 60.3 ps (33) | r13 |
+| clock slew | 60 ps at TT | 70.4 ps on 1 of 8,503 register clock pins at the top; r12 114.6 ps on 26 | r13 |
 
 ## Status
 
-The top's figures above come from r12: the top's flow of commit 6446423
-from synthesis to GDS on the tile of r10, signed off with `signoff run
-signoff/pkx_top.toml --record -j 8` (record in
-runs/r12_top_leaves_hold_vt_eco.rst). Its stages up to the route ran at
-commit e2e4b05; the two later commits change only the Vt ECO stage, which
-ran at 6446423. The tile's figures come from r07, r08 and r10.
+The top's figures above come from r13: the top's flow of commit c3497b2
+from the clock stage to GDS, on r12's placement and the tile of r10,
+signed off with `signoff run signoff/pkx_top.toml --record -j 8` (record
+in runs/r13_top_port_taps.rst). Its clock and tree-repair stages ran at
+commit a352563; c3497b2 changes only the global-route stage, from which
+the run was restarted. The stages up to placement are r12's (commit
+e2e4b05), whose inputs have not changed since. The tile's figures come
+from r07, r08 and r10.
 
 Closed:
 
@@ -73,23 +76,26 @@ Closed:
 - `pkx_tile`: routed to GDS and signed off (SIGNOFF PASS, r08, commit
   1efb78d; repeated in r10 with the tile bench), with coverage at 100% of
   the counted lines and branches.
-- `pkx_top` (r12): placed, clock tree, routed with 0 router violations, Vt
-  ECO, GDS. Setup and hold pass in sign-off at SS, TT and FF in both modes
-  (setup +5.0 ps at SS, hold +7.4 ps at FF), and so do data slew, IR drop
-  (VDD 1.95%, VSS 2.03% with the bump feed points), drc, lvs, levels,
-  equiv, rtl, gate-level simulation, power and mutants. Flat timing across
-  the hierarchy passes setup and hold in both modes, and insertion delay
-  is under its limit. Spine congestion, SLVT share, channels, pins and
-  scan pass in the own checks.
-- Hold closure (r12): the flow repairs the AXI4-Lite inputs against a
-  minimum delay 50 ps under the budget (sign-off takes a register near
-  the clock's mean as each input's reference pin, and in r10 that was the
-  capture flop itself); hold cells are kept from the resizer's electrical
-  and setup repair; and the Vt ECO stage (`5_2_vt`) mends the last setup,
-  hold and slew misses on the routed database by swapping cells between
-  Vt flavours of the same size and pins, with no routing. On r12 it
-  swapped 71 cells and took setup from -47.4 ps to +2.1 ps and hold from
-  -2.5 ps to +3.8 ps in its own reading.
+- `pkx_top` (r13): placed, clock tree, routed with 0 router violations, Vt
+  ECO, GDS. Sign-off reads SIGNOFF OPEN: every check but clocks passes,
+  setup and hold at SS, TT and FF in both modes among them (setup +6.6
+  ps at SS, hold +3.5 ps at FF), data slew, IR drop (VDD 1.95%, VSS
+  2.03% with the bump feed points), drc, lvs, levels, equiv, rtl,
+  gate-level simulation, power and mutants. Flat timing across the
+  hierarchy passes setup and hold in both modes, and insertion delay is
+  under its limit. Spine congestion, SLVT share, channels, pins and scan
+  pass in the own checks.
+- Clock slew (r13): the clock stage's leaf section now also moves a
+  leaf buffer that stands over 30 um from one of its registers, with the
+  tree builder's dummy loads moved along; the three gated row-register
+  leaves of r12 (114.6 ps at TT on 26 pins) are mended, and one pin is
+  left over the limit (below).
+- Hold closure (r12, r13): the flow repairs the AXI4-Lite inputs against
+  a minimum delay 50 ps under the budget; hold cells are kept from the
+  resizer's electrical and setup repair; and the Vt ECO stage (`5_2_vt`)
+  mends the last setup, hold and slew misses on the routed database by
+  swapping cells between Vt flavours of the same size and pins, with no
+  routing (r13: 10 swaps, hold -4.1 ps to +3.3 ps in its own reading).
 - Own checks, each with a case that it must reject: floorplan and targets
   at both levels, placed and routed; flat timing with insertion and skew;
   scan shift through every chain at both levels; the scan-in cone behind
@@ -100,41 +106,43 @@ Closed:
 Open:
 
 - The top is not signed off. Its clocks check is open on two items, each
-  in signoff/pending with its figure: port skew, 60.3 ps at SS against
-  50 ps (r10: 65.7 ps), the feeder's pixel registers on the tree's latest
-  leaves; and clock slew at TT, 114.6 ps against 60 ps on 26 of 8,503
-  register clock pins (r10: 148 ps on 139), all on three gated leaves of
-  the row registers in spine columns 1 and 2, whose buffers stand 60 to
-  70 um from their flops. After the tree the leaf section, which mends
-  nets over 50 ps at SS with placement parasitics, did not take them (a
-  probe read 53.6 ps at most on them once it had run), and routed they
-  read about twice that. A mark on the buffer's distance from its
-  sinks, as in the section's first version, would take them.
-- Skew across the hierarchy is 147.6 ps against 100 ps (r10: 124.8 ps),
-  from 404.4 to 551.9 ps, inside the top's own tree: the earliest sinks
-  are the gated window registers of spine columns 2 and 3 (r10's earliest
-  sink read 425.1 ps; why these came earlier was not analysed), and the
-  latest are drain and state registers of spine columns 0 and 1; the
-  tiles' flops lie
-  between, from 432.5 to 488.3 ps. The feeder's pixel registers come last
-  after the tree (502 to 557 ps against a core mean of 487 ps), which
-  sets the port skew. Four ways to move the late leaves were tried on
-  r12's placement and none was kept (the run record gives their
-  figures). A sub-tree of its own for the pixel registers, with its tap
-  isolated, is the next thing to try; the early gated leaves want the
-  opposite, a delay cell at their clock gate.
-- The pixel inputs carry hold cells for FF that cost setup at SS (three
-  HB4xp67, about 130 ps each at SS, on the worst of them). The flow keeps
-  hold cells out of setup repair since r12, and the global-route stage
-  then read -49.2 ps of setup on those paths (r10: -21.7 ps); the Vt ECO
-  mended them by giving 64 of those cells their LVT flavour. Keeping hold
-  cells only from electrical repair, which is what turned them into
-  BUFx2 in r10, has not been run.
+  in signoff/pending with its figure:
+  - port skew, 80.3 ps at SS against 50 ps, 197 of 622 port registers
+    over, worse than r12 (60.3 ps, 33). The worst is the head of a scan
+    chain in spine column 0 (counted for its path from `scan_in`), on a
+    repeater's net that the leaf section gave one more load; the rest are
+    the feeder's pixel registers under one branch, which took a port tap
+    as a load. The clock stage's new port section hangs late leaves of
+    the port registers on tap buffers, and read them 41.7 ps from the
+    core mean after the tree (58.2 ps before it), but routed the west
+    branches came out about 20 ps later against the mean than the
+    placement estimate, and the section counts neither the scan-chain
+    heads nor the load its taps put on the nets they join.
+  - clock slew at TT, 70.4 ps against 60 ps on 1 of 8,503 register clock
+    pins (r12: 114.6 ps on 26): a flop that the tree builder hung on an
+    upper net of the register tree, which two of the leaf section's
+    copies loaded.
+  The next run should judge the leaf section's moves and the port taps on
+  arrival as well as slew, count the scan-chain heads and tails as port
+  registers, and give the taps a trunk of their own.
+- Skew across the hierarchy is 166.3 ps against 100 ps (r12: 147.6 ps),
+  from 408.0 ps (gated window registers of spine column 3) to 574.3 ps
+  (`u_spine_column_0.r[96]`, in the west) (own check), inside the top's
+  own tree. The early gated leaves want a delay cell at their clock gate;
+  not tried.
+- The global-route stage holds the clock tree's cells FIRM through its
+  legalizations; in r13 its first legalization after repair still found
+  no site within 27 um for two cells in the crowded strip at the north
+  end of the channel between tiles 2 and 4 (AXI4-Lite port buffers,
+  flops, about 90 hold cells and the register clock's delay buffers), and
+  its second try with 100 um of vertical reach placed them. That strip is
+  short of room; widening the port zone changes the floorplan and was not
+  tried.
 - The ECO stage with new cells and routing (flow/pkx_top/eco.tcl) is not
   in the flow: its detailed route on r10 stood at 5,420 violations after
   a 32-minute first pass and was stopped. `TOP_FINAL_FROM=5_2_eco` names
   it.
-- Power reads 318.0 mW at TT: the 16 register files count 5.5 mW each
+- Power reads 318.4 mW at TT: the 16 register files count 5.5 mW each
   from their Liberty internal power, against the 1.2 mW of the
   specification's IR budget, which sign-off's IR check uses. Not analysed
   further.
@@ -145,7 +153,7 @@ Open:
   reasons ran outside the committed checks.
 - The restart and 1,025-row bench cases use one-beat rows for simulation
   speed.
-- `make signoff` has not been run from a clean checkout in one go; r12
+- `make signoff` has not been run from a clean checkout in one go; r13
   rebuilt the top through its stage targets on the existing tile build.
 
 ## RTL freeze
