@@ -145,7 +145,11 @@ and 39.5 ps at global route with placement parasitics: the routed wires
 of the west branches came out slower than the placement estimate by
 about 20 ps against the mean. The port section judges its taps on that
 estimate; it missed the scan-chain heads, which it does not count as
-port registers, and the extra load of each tap on the net it joins.
+port registers, and the extra load of each tap on the net it joins. The
+same probe on the global-route database with global-route parasitics
+read the pixel registers 54.3 ps after the core flops' mean (564.2 ps
+against 509.9 ps), within 6 ps of the routed figure, where placement
+parasitics read 39.5 ps: port skew is judged better at global route.
 
 Own checks on the same database:
 
