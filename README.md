@@ -232,8 +232,8 @@ its floorplan check (and the check's own failure on a bad input), then the
 four-state reset simulation and its bad case, and `signoff run --early` on
 the placed tile and the synthesized top. On a clean clone with 15 cores,
 `make ci` took 661 s at commit de56172, 835 s at 724c8f4, 879 s at
-c921e14 run at low priority beside the top's global-route stage, and
-768 s at 799ae9d.
+c921e14 run at low priority beside the top's global-route stage,
+768 s at 799ae9d, 828 s at a352563 and 823 s at e2fd165.
 
 Each stage target saves a database under `build/`: `make tile-gds`,
 `make tile-final-views`, `make top-place`, `make top-cts`,
