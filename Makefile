@@ -108,7 +108,9 @@ $(TILE_DIR)/3_place.odb: $(TILE_DIR)/3_2_repair.odb $(TILE_DIR)/stamps/detail_pl
 # TILE BACK END
 # Chains, clock tree, routing, fill and GDS on the placed tile. Detailed
 # routing keeps to its own thread count, since other blocks run beside it.
-TILE_ROUTE_THREADS ?= 6
+# The router's result depends on its thread count: the signed-off tile was
+# routed at 8 threads, so a rebuild at 8 repeats it.
+TILE_ROUTE_THREADS ?= 8
 TILE_GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
 TILE_GDS_CELLS := $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
