@@ -429,6 +429,108 @@ set port_tries 8
 set port_rounds 2
 set port_tap_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 set port_latest_margin 2.0
+# Trial options, each off by default (the section then runs as in r15).
+# In r15 the taps stood at their groups' centres, so that the long wire
+# from a candidate net's driver to its group hung on the candidate net:
+# clknet_3_0_0_clk_regs, which drove one buffer 34 um away, took three
+# taps 114 to 146 um from its driver, and every other leaf below it
+# (spine column 0, two state SRAMs) came later; flat timing read the
+# insertion delay at 623.3 ps there, against 595 ps.
+# - PKX_TAP_AT_DRIVER = 1 puts a tap port_stub from the candidate net's
+#   driver, on the way to its group, so that it drives the long wire
+#   itself; 2 does so only on nets where the port registers are under half
+#   the flops below.
+# - PKX_TAP_PORT_SHARE keeps only candidate nets with at least that share
+#   of port registers among the flops below them.
+# - PKX_TAP_FRESH_ROUNDS adds rounds that start from a fresh global route.
+# - PKX_TAP_FRESH_READ = 1 reads the section's result again on a fresh
+#   global route.
+# On r12's placement (runs/r16_clean_rebuild.rst): taps at the driver took
+# the latest flop from 647.8 to 594.5 ps (SS, fresh global route of the
+# tree-repair database), but left the feeder's pixel registers up to 40.3
+# ps from the core mean there (r15: 16.0 ps), since the trials' incremental
+# global route read the long tap nets 7 to 25 ps earlier than a fresh one;
+# a round on a fresh global route did not mend it (43.1 ps). A port share
+# of one half left 2 candidate nets. None is the default.
+set port_stub [ord::microns_to_dbu 8.0]
+set port_at_driver [expr {[info exists ::env(PKX_TAP_AT_DRIVER)] ? $::env(PKX_TAP_AT_DRIVER) : 0}]
+set port_share [expr {[info exists ::env(PKX_TAP_PORT_SHARE)] ? $::env(PKX_TAP_PORT_SHARE) : 0.0}]
+set port_fresh_rounds [expr {[info exists ::env(PKX_TAP_FRESH_ROUNDS)] ? $::env(PKX_TAP_FRESH_ROUNDS) : 0}]
+set port_fresh_read [expr {[info exists ::env(PKX_TAP_FRESH_READ)] ? $::env(PKX_TAP_FRESH_READ) : 0}]
+puts "clock: taps at the driver $port_at_driver, least port share below a candidate $port_share, rounds on a fresh global route $port_fresh_rounds, fresh read $port_fresh_read"
+
+# The flops below net through tree buffers and clock gates: {flops ports},
+# where ports counts those in the dict port_names.
+proc pkx::subtree_counts {net port_names} {
+  set flops 0
+  set ports 0
+  set todo [list $net]
+  set seen [dict create]
+  while {[llength $todo]} {
+    set todo [lassign $todo current]
+    if {[dict exists $seen $current]} continue
+    dict set seen $current 1
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock]} continue
+      if {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        incr flops
+        if {[dict exists $port_names [$inst getName]]} { incr ports }
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"} {
+          lappend todo [$output getNet]
+        }
+      }
+    }
+  }
+  return [list $flops $ports]
+}
+
+# The stub for a tap on net: port_stub with taps at the driver (mode 1),
+# or in mode 2 where the port registers are under half the flops below
+# the net; else none (the tap at its group's centre).
+proc pkx::tap_stub {net} {
+  if {$::port_at_driver == 1} { return $::port_stub }
+  if {$::port_at_driver == 2 && [dict exists $::candidate_share $net] && [dict get $::candidate_share $net] < 0.5} { return $::port_stub }
+  return 1e12
+}
+
+# Where a tap driven from driver (an iterm) for loads around x y stands:
+# stub from the driver towards x y, or at x y when that is nearer.
+proc pkx::tap_location {driver x y stub} {
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set dx [expr {$x - $driver_x}]
+  set dy [expr {$y - $driver_y}]
+  set length [expr {hypot($dx, $dy)}]
+  if {$length <= $stub} { return [list $x $y] }
+  set scale [expr {double($stub) / $length}]
+  return [list [expr {round($driver_x + $scale * $dx)}] [expr {round($driver_y + $scale * $dy)}]]
+}
+
+# The latest flops behind the clock port, less source: a list of
+# {arrival name net}, latest first, count long.
+proc pkx::latest_flops {port source count} {
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [pkx::clock_root $clock] ne $port} continue
+    lappend rows [list [pkx::clock_arrival $clock $source] [$inst getName] [[$clock getNet] getName]]
+  }
+  return [lrange [lsort -real -decreasing -index 0 $rows] 0 [expr {$count - 1}]]
+}
+
+proc pkx::latest_report {label port source} {
+  foreach row [pkx::latest_flops $port $source 6] {
+    lassign $row arrival name net
+    puts [format "clock: %s: %.1f ps at %s on %s" $label $arrival $name $net]
+  }
+}
 
 # The flops (not clock gates) on the setup paths from the inputs and to
 # the outputs, but for the ports that match exclude, with the scan enable
@@ -611,7 +713,17 @@ set tap_index 0
 set latest_bound [expr {[pkx::latest_arrival $clock_pin $source] + $port_latest_margin}]
 puts [format "clock: latest flop at %.1f ps before the port leaf section; no tap may take a flop past %.1f ps" \
   [expr {$latest_bound - $port_latest_margin}] $latest_bound]
-for {set round 0} {$round < $port_rounds} {incr round} {
+pkx::latest_report "latest before the port leaf section (SS, global-route parasitics)" $clock_pin $source
+set port_names [dict create]
+foreach inst $port_regs { dict set port_names [$inst getName] 1 }
+for {set round 0} {$round < $port_rounds + $port_fresh_rounds} {incr round} {
+  if {$round >= $port_rounds} {
+    set grt_start [clock seconds]
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    puts "clock: fresh global route before port leaf round $round in [expr {[clock seconds] - $grt_start}] s"
+    pkx::port_report "before port leaf round $round (SS, fresh global route)" $port_regs $source $clock_pin
+  }
   lassign [pkx::port_arrivals $port_regs $source $clock_pin] low mean high distance worst core_mean port_leaves
   # Late leaf buffers of the ungated register tree, not yet on a tap.
   set late {}
@@ -630,6 +742,7 @@ for {set round 0} {$round < $port_rounds} {incr round} {
   # clock-tree dummy loads, with no block pin and no port, and no net
   # above a tile's clock pin.
   set candidates {}
+  set candidate_share [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]] || [dict exists $tile_nets $net]} continue
     set driver [pkx::net_driver $net]
@@ -642,6 +755,10 @@ for {set round 0} {$round < $port_rounds} {incr round} {
     }
     if {!$ok} continue
     if {[pkx::clock_gated $driver] || [pkx::clock_root $driver] ne $clock_pin} continue
+    lassign [pkx::subtree_counts $net $port_names] below below_ports
+    set share [expr {$below ? double($below_ports) / $below : 0.0}]
+    if {$share < $port_share} continue
+    dict set candidate_share $net $share
     lappend candidates $net
   }
   # Groups of at most port_fanout buffers within port_span.
@@ -693,8 +810,9 @@ for {set round 0} {$round < $port_rounds} {incr round} {
     set best_excess $before_excess
     foreach entry $ranked {
       lassign $entry score net predicted
+      lassign [pkx::tap_location [pkx::net_driver $net] $x $y [pkx::tap_stub $net]] tap_x tap_y
       global_route -start_incremental
-      set tap [pkx::build_tap clkbuf_port_${tap_index}_trial $net $group $x $y $port_tap_master]
+      set tap [pkx::build_tap clkbuf_port_${tap_index}_trial $net $group $tap_x $tap_y $port_tap_master]
       global_route -end_incremental
       estimate_parasitics -global_routing
       lassign [pkx::port_arrivals $port_regs $source $clock_pin] low mean high after worst - - excess
@@ -712,8 +830,9 @@ for {set round 0} {$round < $port_rounds} {incr round} {
       global_route -end_incremental
     }
     if {$best ne ""} {
+      lassign [pkx::tap_location [pkx::net_driver $best] $x $y [pkx::tap_stub $best]] tap_x tap_y
       global_route -start_incremental
-      pkx::build_tap clkbuf_port_$tap_index $best $group $x $y $port_tap_master
+      pkx::build_tap clkbuf_port_$tap_index $best $group $tap_x $tap_y $port_tap_master
       global_route -end_incremental
       incr taps
       puts "clock: port group $tap_index on clkbuf_port_$tap_index from [$best getName]"
@@ -863,8 +982,9 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $outliers] 0 [expr {$sin
   set best_excess $before_excess
   foreach entry $ranked {
     lassign $entry score net predicted
+    lassign [pkx::tap_location [pkx::net_driver $net] $x $y [expr {$port_at_driver ? $port_stub : 1e12}]] tap_x tap_y
     global_route -start_incremental
-    set tap [pkx::sink_tap $inst $net $x $y clkbuf_sink_trial $port_tap_master]
+    set tap [pkx::sink_tap $inst $net $tap_x $tap_y clkbuf_sink_trial $port_tap_master]
     global_route -end_incremental
     estimate_parasitics -global_routing
     lassign [pkx::port_arrivals $port_regs $source $clock_pin] - - - after worst - - excess
@@ -880,8 +1000,9 @@ foreach entry [lrange [lsort -real -decreasing -index 0 $outliers] 0 [expr {$sin
     global_route -end_incremental
   }
   if {$best ne ""} {
+    lassign [pkx::tap_location [pkx::net_driver $best] $x $y [expr {$port_at_driver ? $port_stub : 1e12}]] tap_x tap_y
     global_route -start_incremental
-    pkx::sink_tap $inst $best $x $y clkbuf_sink_$sink_taps $port_tap_master
+    pkx::sink_tap $inst $best $tap_x $tap_y clkbuf_sink_$sink_taps $port_tap_master
     global_route -end_incremental
     puts "clock: port register [$inst getName] on clkbuf_sink_$sink_taps from [$best getName]"
     incr sink_taps
@@ -907,6 +1028,18 @@ global_route -end_incremental
 estimate_parasitics -global_routing
 puts "clock: $taps port taps, $emptied tree buffers left without loads removed"
 pkx::port_report "after the port leaf section (SS, global-route parasitics)" $port_regs $source $clock_pin
+puts [format "clock: latest flop at %.1f ps after the port leaf section (SS, incremental global route)" \
+  [pkx::latest_arrival $clock_pin $source]]
+# The incremental global route read the latest flop about 50 ps earlier
+# than a fresh global route of the same tree in r15.
+if {$port_fresh_read} {
+  set grt_start [clock seconds]
+  global_route -allow_congestion
+  estimate_parasitics -global_routing
+  puts "clock: fresh global route after the port leaf section in [expr {[clock seconds] - $grt_start}] s"
+  pkx::port_report "after the port leaf section (SS, fresh global route)" $port_regs $source $clock_pin
+  pkx::latest_report "latest after the port leaf section (SS, fresh global route)" $clock_pin $source
+}
 estimate_parasitics -placement
 pkx::port_report "after the port leaf section (SS, placement parasitics)" $port_regs $source $clock_pin
 
