@@ -160,3 +160,13 @@ stage was not reached.
      - 0
      - 0
      - 8,149 in cells, 77,978 in tiles and macros (sign-off figures)
+   * - `r16 <r16_clean_rebuild.rst>`_
+     - 7cce67e
+     - both, W = 5
+     - clean clone to GDS by ``make signoff``, full sign-off at both levels (SIGNOFF PASS, PASS)
+     - +2.1 (SS, top); +65.8 (SS, tile)
+     - 0
+     - +3.4 (FF), +32.5 (SS) at the top; +9.5 (FF) in the tile
+     - 0
+     - 0
+     - 8,089 in cells, 77,978 in tiles and macros at the top; 4,996 in the tile (sign-off figures)

@@ -15,14 +15,14 @@ macros).
 
 ![pkx_top after detailed routing](runs/pictures/pkx_top_route.png)
 
-`pkx_top` after detailed routing (run r15): the eight tiles in two rows,
+`pkx_top` after detailed routing (run r16): the eight tiles in two rows,
 the spine between them with the line buffers on its center line and the
 state macros beside the tile pins, and the pixel and result ports on the
 west and east edges.
 
 ![pkx_tile after detailed routing](runs/pictures/pkx_tile_route.png)
 
-`pkx_tile` after detailed routing (run r07), all pins on the south edge.
+`pkx_tile` after detailed routing (run r16), all pins on the south edge.
 
 ## Targets and results
 
@@ -33,70 +33,74 @@ view with a 10% derate and are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks, repeated with the tile bench | r08 at 1efb78d; r10 at 9fae8b8 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, clocks, slack, drc, lvs, ir and levels among them | r15 at be6cc0f |
-| routed tile | setup and hold at SS and FF | setup +62.1 ps at SS; hold +37.5 ps at SS, +11.0 ps at FF; 0 router violations; DRC, LVS pass | r07, d4c2770 |
-| routed top | setup and hold at SS and FF | setup +3.5 ps at SS; hold +36.8 ps at SS, +17.5 ps at TT, +3.1 ps at FF, both modes; 0 router violations | r15 |
-| flat timing | setup and hold across the hierarchy | setup +3.5 ps at SS in the functional mode; hold +23.1 ps at SS, but -4.1 ps at FF on two endpoints from `rst_n` (r13 +1.2 ps); hold inside the tiles 5.0 ps worse than alone at SS | r15 |
-| insertion delay | at most 595 ps | 623.3 ps at most, flat, SS (181 of 45,098 sinks over, 179 of them in spine column 0); r13 574.3 ps | r15 |
-| skew | at most 100 ps | 206.5 ps (416.7 to 623.3 ps); r13 166.3 ps | r15 |
-| throughput | 32 pixels a cycle | `pixels_per_cycle` 32 | r08 |
-| drain | 256 cycles a packet | `drain_cycles` 256 | r08 |
-| size | about 224,000 cells | 318,104 placed and routed (8 x 34,057 + 45,648) | r15 |
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks, on the tile rebuilt from a clean clone | r16 at 7cce67e (before: r08, r10) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, clocks, slack, drc, lvs, ir and levels among them | r16 at 7cce67e (before: r15 at be6cc0f) |
+| routed tile | setup and hold at SS and FF | setup +65.8 ps at SS; hold +37.1 ps at SS, +26.0 ps at TT, +9.5 ps at FF; 0 router violations; DRC, LVS pass | r16 |
+| routed top | setup and hold at SS and FF | setup +2.1 ps at SS; hold +32.5 ps at SS, +19.3 ps at TT, +3.4 ps at FF, both modes; 0 router violations | r16 |
+| flat timing | setup and hold across the hierarchy | setup +8.9 ps at SS in the functional mode; hold +20.9 ps at SS and +2.1 ps at FF, both modes (r15: -4.1 ps at FF from `rst_n`); hold inside the tiles 3.9 ps worse than alone at SS | r16 |
+| insertion delay | at most 595 ps | 574.7 ps at most, flat, SS (`u_spine_column_0.drain_data[130]`); r15 623.3 ps on the same placement | r16 |
+| skew | at most 100 ps | **167.5 ps, not met** (407.2 to 574.7 ps over 45,098 sinks); r15 206.5 ps | r16 |
+| throughput | 32 pixels a cycle | `pixels_per_cycle` 32 | r16 |
+| drain | 256 cycles a packet | `drain_cycles` 256 | r16 |
+| size | about 224,000 cells | 317,528 placed and routed (8 x 34,057 + 45,072) | r16 |
 | tile outline | 2:1 at 58% | 125.5 x 62.9 um core, 57.7% placed (63.7% routed, with hold cells) | r04, r07 |
 | top outline | tiles, spine and strips | die 604.15 x 242.46 um, channels 10.15 um, spine 110.16 um | r15 |
 | pins | tile on one long edge; top by interface | tile 501 of 501 on the south edge; top 849 of 849 on their edges | r15 |
-| SLVT share | at most 32% a level | tile 1.1%, top 2.5% | r15 |
-| slice placement | 90% within 2 um | 3,180 of 3,180 (100%) | r07 |
-| scan | chains of at most 700 flops, one domain each | tile 8 chains of 572 to 573; top 14 of up to 649 plus 64 through the tiles; shift simulation 78 of 78 | r15 |
+| SLVT share | at most 32% a level | tile 1.1%, top 2.6% | r16 |
+| slice placement | 90% within 2 um | 3,180 of 3,180 (100%) | r16 |
+| scan | chains of at most 700 flops, one domain each | tile 8 chains of 572 to 573; top 14 of up to 649 plus 64 through the tiles; shift simulation 78 of 78 at the top, 8 of 8 in the tile | r16 |
 | reset | no control output unknown after reset | 12 of 12 outputs known (Icarus) | c72b70d |
 | state read to write-back | at most 60 cycles | 5 cycles at the tile pins | d03c835 |
-| coverage | 90% of lines and branches | tile 100% and 100% of the counted points (two exclusions with reasons), top 93.3% and 94.0% | r08 |
-| IR drop | 0.5% in the tile, 2.5% at the top | tile 0.36%; top 2.00% (VDD) and 2.39% (VSS) with the bump feed points | r08, r15 |
-| power | from the workload | tile 17.7 mW; top 318.7 mW at TT, the tiles included | r08, r15 |
-| port skew | 50 ps | 45.1 ps at SS, 42.8 ps at TT, 42.1 ps at FF at the top (0 of 622 port registers over); r13 80.3 ps (197) | r15 |
-| clock slew | 60 ps at TT | 35.0 ps at most on the top's 8,503 register clock pins; r13 70.4 ps on 1 | r15 |
+| coverage | 90% of lines and branches | tile 100% and 100% of the counted points (two exclusions with reasons), top 93.3% and 94.0% | r16 |
+| IR drop | 0.5% in the tile, 2.5% at the top | tile 0.37%; top 2.00% (VDD) and 2.31% (VSS) with the bump feed points | r16 |
+| power | from the workload | tile 17.7 mW; top 318.6 mW at TT, the tiles included | r16 |
+| port skew | 50 ps | 46.1 ps at SS, 42.6 ps at TT, 40.8 ps at FF at the top (0 of 622 port registers over); r15 45.1 ps | r16 |
+| clock slew | 60 ps at TT | 32.6 ps at most on the top's 8,503 register clock pins; tile 24.0 ps | r16 |
 
 ## Status
 
-The top's figures above come from r15: the top's flow of commit be6cc0f
-from the clock stage to GDS, on r12's placement and the tile of r10,
-signed off with `signoff run signoff/pkx_top.toml --record -j 14` (record
-in runs/r15_top_port_sinks.rst, which also covers r14, the same flow at
-bc5d3c2, stopped in detailed routing). The stages up to placement are
-r12's (commit e2e4b05), whose inputs have not changed since. The tile's
-figures come from r07, r08 and r10.
+The figures above come from r16 unless a row names another run: both
+levels rebuilt from a clean clone at commit 7cce67e with `make tile-gds
+tile-final-views top-place` and then `make signoff` (no file changed in
+between), which built the top from synthesis to GDS, ran `signoff run
+--record` at both levels and every own check (record in
+runs/r16_clean_rebuild.rst). Its placement is byte for byte r12's; its
+tile differs from r10's in detailed routing only. Commit 64a92f9 adds
+trial options to the clock stage, all off by default; with them off the
+stage wrote the same database as r16's.
 
 Closed:
 
 - The specification, interface notes, review table (DR-1 to DR-15),
   integration notes, models, case generator and the ten-run testbench.
 - The RTL of both levels at full size, built at W = 5 (r01).
-- `pkx_tile`: routed to GDS and signed off (SIGNOFF PASS, r08, commit
-  1efb78d; repeated in r10 with the tile bench), with coverage at 100% of
-  the counted lines and branches.
-- `pkx_top` (r15): placed, clock tree, routed with 0 router violations, Vt
-  ECO, GDS, and signed off: SIGNOFF PASS, 29 checks, in
-  `build/signoff/pkx_top_r15b` (setup +3.5 ps at SS, hold +3.1 ps at FF,
-  IR drop VDD 2.00% and VSS 2.39% with the bump feed points, drc, lvs,
-  levels, equiv, gate-level simulation, power and mutants). A first full
-  run on the same database read SIGNOFF FAIL on levels alone, since the
-  build folder held no run of the tile's own; with the tile's run of r10
-  copied in, the run was repeated.
-- Port skew and clock slew (r15): the clock stage's port section judges
-  its taps on global-route parasitics over the 622 port registers that
-  sign-off counts, then moves the registers still more than 25 ps from the
-  mean to a nearby leaf or gives them a buffer of their own; the leaf
-  section gives a flop far from its driver on an upper tree net a copy of
-  that driver. Sign-off reads port skew 45.1 ps at SS (limit 50) and clock
-  slew 35.0 ps at TT (limit 60).
-- Hold closure (r12 to r15): the flow repairs the AXI4-Lite inputs against
+- `make signoff` from a clean clone (r16): both levels to GDS, SIGNOFF
+  PASS at both (tile 26 checks, top 29), and every own check but flat
+  timing's skew item passes.
+- `pkx_tile`: routed to GDS and signed off (r08, r10, and again in r16
+  after the rebuild), with coverage at 100% of the counted lines and
+  branches.
+- `pkx_top` (r16): placed, clock tree, routed with 0 router violations, Vt
+  ECO (23 swaps), GDS, and signed off: SIGNOFF PASS, 29 checks, in
+  `build/signoff/pkx_top` of the clean clone (setup +2.1 ps at SS, hold
+  +3.4 ps at FF, port skew 46.1 ps, IR drop VDD 2.00% and VSS 2.31% with
+  the bump feed points, drc, lvs, levels, equiv, gate-level simulation,
+  power and mutants).
+- Port skew and clock slew (r15, r16): the clock stage's port section
+  judges its taps on global-route parasitics over the 622 port registers
+  that sign-off counts, then moves the registers still more than 25 ps
+  from the mean to a nearby leaf or gives them a buffer of their own; the
+  leaf section gives a flop far from its driver on an upper tree net a
+  copy of that driver.
+- Hold closure (r12 to r16): the flow repairs the AXI4-Lite inputs against
   a minimum delay 50 ps under the budget; hold cells are kept from the
   resizer's electrical and setup repair; and the Vt ECO stage (`5_2_vt`)
   mends the last setup, hold and slew misses on the routed database by
   swapping cells between Vt flavours of the same size and pins, with no
-  routing (r15: 11 swaps, setup -26.0 ps to +3.5 ps and hold +1.4 ps to
-  +3.1 ps in its own reading).
+  routing (r16: 23 swaps, setup -19.4 ps to +2.1 ps and hold -2.8 ps to
+  +3.4 ps in its own reading).
+- Flat timing's insertion (574.7 ps against 595 ps) and FF hold (+2.1 ps)
+  pass in r16.
 - Own checks, each with a case that it must reject: floorplan and targets
   at both levels, placed and routed; flat timing with insertion and skew;
   scan shift through every chain at both levels; the scan-in cone behind
@@ -106,31 +110,20 @@ Closed:
 
 Open:
 
-- Flat timing (own check, r15) fails three of its items, each worse than
-  in r13:
-  - insertion delay, 623.3 ps at most against 595 ps, on 181 of 45,098
-    sinks (179 of them in spine column 0; r13: 574.3 ps, passed);
-  - skew across the hierarchy, 206.5 ps against 100 ps, from 416.7 ps
-    (gated window registers of spine column 2) to 623.3 ps
-    (`u_spine_column_0.r[184]`) (r13: 166.3 ps; signoff/pending);
-  - hold at FF in the functional mode, -4.1 ps on two endpoints, from
-    `rst_n` to `u_feeder.r[662]` and `r[663]` (r13: +1.2 ps). The SDC's
-    mean clock arrival reads 280.8 ps at FF in the flat netlist, where
-    sign-off's, over the top's own registers, reads 311.0 ps; sign-off
-    of the top passes hold.
-  The cause of the first two: three of the port section's taps hang on
-  `clknet_3_0_0_clk_regs`, whose other leaves (spine column 0) then come
-  later. The section bounds the latest flop, but on its incremental global
-  route, which read the latest flop at 590 to 598 ps after those taps (SS,
-  flow frame) where a fresh global route of r15's tree-repair database
-  read 647.8 ps. The next version
-  should bound the latest flop on a fresh global route after each round,
-  or keep the taps off nets whose other leaves drive no port register.
-  The early gated leaves want a delay cell at their clock gate; not tried.
-- Port skew passes with 4.9 ps to spare (45.1 ps at SS): routing put the
-  pixel registers about 29 ps later against the mean than a fresh global
-  route of the tree-repair database read (16.0 ps), where r13 saw 6 to
-  9 ps between the global-route stage and the routed database.
+- Flat skew (own check, r16): 167.5 ps against 100 ps, from 407.2 ps
+  (gated window registers of spine column 2) to 574.7 ps (spine column 0);
+  4,618 of 45,098 sinks lie under 440 ps and 332 over 540 ps
+  (signoff/pending). The top's tree has not met DR-9's budget (its flops
+  and macros within 35 ps of the tiles' mean).
+- The flat figures move with small changes of the inputs: r15, the same
+  flow on the same placement with a tile whose views differ by about
+  0.1 ps, read insertion 623.3 ps and FF hold -4.1 ps. The port section's
+  trial taps are judged on an incremental global route, which reads a
+  new net 13 to 15 ps early (probe in the r16 record); taps placed beside
+  their candidate's driver took the latest flop 53 ps earlier but left
+  the pixel registers up to 40 ps from the mean, so they are not the
+  default.
+- Port skew passes with 3.9 ps to spare (46.1 ps at SS).
 - The global-route stage holds the clock tree's cells FIRM through its
   legalizations; in r13 its first legalization after repair found no site
   within 27 um for two cells in the crowded strip at the north end of the
@@ -142,19 +135,21 @@ Open:
   in the flow: its detailed route on r10 stood at 5,420 violations after
   a 32-minute first pass and was stopped. `TOP_FINAL_FROM=5_2_eco` names
   it.
-- Power reads 318.7 mW at TT: the 16 register files count 5.5 mW each
+- Power reads 318.6 mW at TT: the 16 register files count 5.5 mW each
   from their Liberty internal power, against the 1.2 mW of the
   specification's IR budget, which sign-off's IR check uses. Not analysed
   further.
-- Four mutants survive the sign-off's mutant check, and the thresholds are
-  met (tile 90.0% and 95.0%, top all and control draws above them). No
-  port-level test exists for them at the built size, for the reasons in
-  "Surviving mutants" below. The side-by-side simulations behind those
-  reasons ran outside the committed checks.
+- Six mutants survive the sign-off's mutant checks (tile 4, 9, 21, 26 and
+  109 in r16's tile run; top 91), and the thresholds are met (tile 86.7%
+  and 95.0%, top 100% and 95.0%). No port-level test exists for them at
+  the built size, for the reasons in "Surviving mutants" below. The
+  side-by-side simulations behind those reasons ran outside the committed
+  checks.
 - The restart and 1,025-row bench cases use one-beat rows for simulation
   speed.
-- `make signoff` has not been run from a clean checkout in one go; r15
-  rebuilt the top through its stage targets on the existing tile build.
+- The detailed router is not byte-repeatable on the tile at 8 threads
+  (r16 against r10: 321,952 and 321,869 vias, views within about 0.1 ps),
+  so a clean rebuild gives a slightly different tile and top tree.
 
 ## RTL freeze
 
@@ -184,6 +179,20 @@ legal length, at W = 5. The argument has to be repeated when W changes.
   of pkx_reciprocal over every D, and of pkx_lane_multiplier over 41,337
   windows with both values (0 differ; 263 differ with RM = 17,460), gave
   these figures.
+- Tile 4 and 21 survive in r16's run of the tile and in the CI run at
+  commit 64a92f9; r10's run proved both equivalent. Tile 21 holds the
+  scan enable of lane 1's clock-gating cell at 1, and the cell passes
+  every edge when ENA or SE is high, so lane 1's gated clock is the same
+  as under tile 109 below, and that argument and its side-by-side run
+  apply to it unchanged. Tile 4 drops the reset term from lane 2's gate
+  enable (`enable | ~rst_n` becomes `enable`), so the gate stays closed
+  in reset while no window is at the lane input and every stage flag is
+  clear. A closed gate then holds stage data that no flag marks live,
+  which is the state a reset leaves; a set flag keeps the enable high, so
+  the first edge in reset clears it and the gate closes after. The
+  four-state reset simulation (`checks/reset_sim.sh`) with this change in
+  every lane passed, 12 of 12 outputs known (12 s); no side-by-side run
+  was made for tile 4, so its argument rests on the reasoning above.
 - Tile 109 holds lane 1's clock gate open (`reciprocal_busy` stuck at 1 in
   its enable). Each pipeline stage's flag is the flag before it ANDed with
   a data condition, and the gate is open whenever a window is at the
@@ -233,7 +242,9 @@ four-state reset simulation and its bad case, and `signoff run --early` on
 the placed tile and the synthesized top. On a clean clone with 15 cores,
 `make ci` took 661 s at commit de56172, 835 s at 724c8f4, 879 s at
 c921e14 run at low priority beside the top's global-route stage,
-768 s at 799ae9d, 828 s at a352563 and 823 s at e2fd165.
+768 s at 799ae9d, 828 s at a352563, 823 s at e2fd165, 932 s at be6cc0f,
+and 1,142 s at 64a92f9 run at low priority beside the top's detailed
+route.
 
 Each stage target saves a database under `build/`: `make tile-gds`,
 `make tile-final-views`, `make top-place`, `make top-cts`,
