@@ -125,29 +125,29 @@ late ones spine column 0 and the SRAMs beside it.
 Clock-stage trials on r12's placement
 -------------------------------------
 
-Each trial ran the clock stage of commit 64a92f9 with its options set
-(see the comment above them in flow/pkx_top/clock.tcl), then the tree
-repair, on r12's placement with the tile views of r10, in a scratch folder
-(4 threads, 32 to 45 minutes); a fresh global route of the tree-repair
+Each trial ran a draft of the clock stage that became commit 64a92f9,
+with the options below set and the fresh read on (see the comment above
+the options in flow/pkx_top/clock.tcl), then the tree repair, on r12's
+placement with the tile views of r10, in a scratch folder (4 threads, 32
+to 45 minutes for the clock stage); a fresh global route of the tree-repair
 database then read every register's clock arrival (SS, global-route
 parasitics, no derates). "port" gives the earliest and the latest of
 sign-off's 622 port registers against the core flops' mean, "latest" the
 latest flop, all in ps.
 
-============================================  ============  ======  ==========================
-trial                                          port          latest  note
-============================================  ============  ======  ==========================
-r15 (no option; its own tree repair)           -38.0/+17.7   647.8   3 taps on clknet_3_0_0
-taps beside the driver                         -29.8/+40.3   594.5   8 taps, 1 own buffer
-taps beside the driver, one fresh round        -35.0/+50.3   607.2   10 taps
-the same, beside the driver only where the     -             -       same taps as the row
-port registers are under half the flops                              above; stopped
-port registers at least half the flops below   -             -       2 candidate nets in round
-a candidate, one fresh round                                         0; 51.1 after the mean
-                                                                     before the fresh round
-                                                                     (section's own reading);
-                                                                     stopped
-============================================  ============  ======  ==========================
+* r15 (no option; its own tree repair): port -38.0/+17.7, latest 647.8;
+  three taps on ``clknet_3_0_0_clk_regs``.
+* taps beside the driver: port -29.8/+40.3, latest 594.5; 8 taps and one
+  register on a buffer of its own.
+* taps beside the driver and one round from a fresh global route: port
+  -35.0/+50.3, latest 607.2; 10 taps.
+* the same, but beside the driver only on nets where the port registers
+  are under half the flops below: the same taps as the trial above up to
+  its fresh round; stopped.
+* only candidate nets with port registers at least half the flops below
+  them, and one fresh round: 2 candidate nets in round 0, the port
+  registers up to 51.1 ps after the mean on the fresh route before the
+  last round; stopped.
 
 A tap beside its candidate's driver keeps the long wire off the candidate
 net, and the latest flop came 53 ps earlier than r15's. The pixel

@@ -62,12 +62,13 @@ view with a 10% derate and are estimates.
 The figures above come from r16 unless a row names another run: both
 levels rebuilt from a clean clone at commit 7cce67e with `make tile-gds
 tile-final-views top-place` and then `make signoff` (no file changed in
-between), which built the top from synthesis to GDS, ran `signoff run
---record` at both levels and every own check (record in
-runs/r16_clean_rebuild.rst). Its placement is byte for byte r12's; its
-tile differs from r10's in detailed routing only. Commit 64a92f9 adds
-trial options to the clock stage, all off by default; with them off the
-stage wrote the same database as r16's.
+between): together they built both levels from the committed files to
+GDS, and the second ran `signoff run --record` at both levels and every
+own check (record in runs/r16_clean_rebuild.rst; 17,487 s in all). The
+top's placement is byte for byte r12's; the tile's stage reports match
+r10's up to global route, and its detailed routing differs (83 vias more).
+Commit 64a92f9 adds trial options to the clock stage, all off by
+default; with them off the stage wrote the same database as r16's.
 
 Closed:
 
