@@ -244,8 +244,8 @@ the placed tile and the synthesized top. On a clean clone with 15 cores,
 `make ci` took 661 s at commit de56172, 835 s at 724c8f4, 879 s at
 c921e14 run at low priority beside the top's global-route stage,
 768 s at 799ae9d, 828 s at a352563, 823 s at e2fd165, 932 s at be6cc0f,
-and 1,142 s at 64a92f9 run at low priority beside the top's detailed
-route.
+1,142 s at 64a92f9 run at low priority beside the top's detailed
+route, and 905 s at 729eb7e.
 
 Each stage target saves a database under `build/`: `make tile-gds`,
 `make tile-final-views`, `make top-place`, `make top-cts`,
