@@ -4,7 +4,7 @@ source flow/lib/closure.tcl
 source flow/pkx_top/setup.tcl
 source flow/pkx_top/hold_cells.tcl
 
-pkx::open_stage 4_1_cts ""
+pkx::open_stage 4_2_skew ""
 source $pkx::platform/liberty_suppressions.tcl
 define_corners SS FF
 foreach corner {SS FF} {
