@@ -36,13 +36,16 @@ import re
 import sys
 
 # The nominal delays at SS of the stage's delay cells (BUFx2 in SLVT, LVT
-# and RVT) in a chain, as read on r16's route (a single cell that drives
-# a tree buffer reads 2 to 6 ps more; the stage tunes each chain). A chain of them can give
-# only these sums, so a site gets the sum nearest its need within its
-# room, and a site whose room is under the smallest gets nothing, its
-# branches below being tried instead.
+# and RVT), as the stage read them on r16's and r17's trees: a cell alone
+# in front of a tree buffer reads 22, 27 and 35 ps, and in a chain of two
+# or more about 19, 24 and 29 ps a cell. A chain can give only these
+# values, so a site gets the value nearest its need within its room, and
+# a site whose room is under the smallest gets nothing, its branches below
+# being tried instead. (r18's first plan counted 19 ps for a single cell,
+# and the stage found no chain within 19.2 ps of room.)
+SINGLE_PS = (22.0, 27.0, 35.0)
 CELL_PS = (19.0, 24.0, 29.0)
-CHAIN_PS = sorted({sum(combo) for count in range(1, 7)
+CHAIN_PS = sorted(set(SINGLE_PS) | {sum(combo) for count in range(2, 7)
                    for combo in itertools.combinations_with_replacement(CELL_PS, count)})
 
 
