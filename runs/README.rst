@@ -170,3 +170,13 @@ stage was not reached.
      - 0
      - 0
      - 8,089 in cells, 77,978 in tiles and macros at the top; 4,996 in the tile (sign-off figures)
+   * - `r17 <r17_top_skew_plan.rst>`_
+     - 78035de
+     - pkx_top (r16's tile)
+     - skew plan stage, top from its clock tree to GDS, full sign-off at the top (SIGNOFF PASS); flat skew 108.5 ps (r16 167.5)
+     - +16.3 (SS, top)
+     - 0
+     - +5.3 (FF), +9.7 (SS) at the top
+     - 0
+     - 0
+     - 8,055 in cells, 77,978 in tiles and macros at the top (sign-off figures)

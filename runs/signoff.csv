@@ -21,15 +21,15 @@ pkx_top,bench_drain_cycles,256
 pkx_top,bench_pixels_per_cycle,32
 pkx_top,bench_workload_end_ns,3381
 pkx_top,bench_workload_start_ns,24
-pkx_top,cell_area_um2,8089.12
+pkx_top,cell_area_um2,8054.68
 pkx_top,core_area_um2,144555
 pkx_top,die_area_um2,146483
 pkx_top,excepted_endpoints,77
 pkx_top,exceptions,3
-pkx_top,hold_slack_ns,0.003436
+pkx_top,hold_slack_ns,0.005343
 pkx_top,period_ns,1
-pkx_top,power_mw,318.626
-pkx_top,setup_slack_ns,0.002118
+pkx_top,power_mw,318.43
+pkx_top,setup_slack_ns,0.016314
 pkx_top,synth_cells,23189
 pkx_top,timed_endpoints,45447
-pkx_top,wire_length_um,1.19308e+06
+pkx_top,wire_length_um,1.19142e+06

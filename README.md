@@ -15,7 +15,7 @@ macros).
 
 ![pkx_top after detailed routing](runs/pictures/pkx_top_route.png)
 
-`pkx_top` after detailed routing (run r16): the eight tiles in two rows,
+`pkx_top` after detailed routing (run r17): the eight tiles in two rows,
 the spine between them with the line buffers on its center line and the
 state macros beside the tile pins, and the pixel and result ports on the
 west and east edges.
@@ -34,59 +34,72 @@ view with a 10% derate and are estimates.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 26 checks, on the tile rebuilt from a clean clone | r16 at 7cce67e (before: r08, r10) |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, clocks, slack, drc, lvs, ir and levels among them | r16 at 7cce67e (before: r15 at be6cc0f) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks, clocks, slack, drc, lvs, ir and levels among them | r17 at 78035de (before: r16 at 7cce67e) |
 | routed tile | setup and hold at SS and FF | setup +65.8 ps at SS; hold +37.1 ps at SS, +26.0 ps at TT, +9.5 ps at FF; 0 router violations; DRC, LVS pass | r16 |
-| routed top | setup and hold at SS and FF | setup +2.1 ps at SS; hold +32.5 ps at SS, +19.3 ps at TT, +3.4 ps at FF, both modes; 0 router violations | r16 |
-| flat timing | setup and hold across the hierarchy | setup +8.9 ps at SS in the functional mode; hold +20.9 ps at SS and +2.1 ps at FF, both modes (r15: -4.1 ps at FF from `rst_n`); hold inside the tiles 3.9 ps worse than alone at SS | r16 |
-| insertion delay | at most 595 ps | 574.7 ps at most, flat, SS (`u_spine_column_0.drain_data[130]`); r15 623.3 ps on the same placement | r16 |
-| skew | at most 100 ps | **167.5 ps, not met** (407.2 to 574.7 ps over 45,098 sinks); r15 206.5 ps | r16 |
+| routed top | setup and hold at SS and FF | setup +16.3 ps at SS; hold +9.7 ps at SS, +23.3 ps at TT, +5.3 ps at FF, both modes; 0 router violations | r17 (r16: +2.1 ps, +3.4 ps at FF) |
+| flat timing | setup and hold across the hierarchy | setup +10.2 ps at SS in the functional mode; hold +15.0 ps at SS and +4.1 ps at FF in the functional mode, +36.4 ps and +4.1 ps in the shift mode; hold inside the tiles 4.1 ps worse than alone at SS | r17 (r16: +8.9 ps, +2.1 ps at FF) |
+| insertion delay | at most 595 ps | 580.5 ps at most, flat, SS (`u_spine_column_0.drain_data[130]`); r16 574.7 ps, r15 623.3 ps on the same placement | r17 |
+| skew | at most 100 ps | **108.5 ps, not met** (472.0 to 580.5 ps over 45,098 sinks, with the skew plan); r16 167.5 ps, r15 206.5 ps | r17 |
 | throughput | 32 pixels a cycle | `pixels_per_cycle` 32 | r16 |
 | drain | 256 cycles a packet | `drain_cycles` 256 | r16 |
-| size | about 224,000 cells | 317,528 placed and routed (8 x 34,057 + 45,072) | r16 |
+| size | about 224,000 cells | 317,175 placed and routed (8 x 34,057 + 44,719) | r16 tile, r17 top |
 | tile outline | 2:1 at 58% | 125.5 x 62.9 um core, 57.7% placed (63.7% routed, with hold cells) | r04, r07 |
 | top outline | tiles, spine and strips | die 604.15 x 242.46 um, channels 10.15 um, spine 110.16 um | r15 |
 | pins | tile on one long edge; top by interface | tile 501 of 501 on the south edge; top 849 of 849 on their edges | r15 |
-| SLVT share | at most 32% a level | tile 1.1%, top 2.6% | r16 |
+| SLVT share | at most 32% a level | tile 1.1%, top 2.5% | r16 tile, r17 top |
 | slice placement | 90% within 2 um | 3,180 of 3,180 (100%) | r16 |
-| scan | chains of at most 700 flops, one domain each | tile 8 chains of 572 to 573; top 14 of up to 649 plus 64 through the tiles; shift simulation 78 of 78 at the top, 8 of 8 in the tile | r16 |
+| scan | chains of at most 700 flops, one domain each | tile 8 chains of 572 to 573; top 14 of up to 649 plus 64 through the tiles; shift simulation 78 of 78 at the top, 8 of 8 in the tile | r17 top, r16 tile |
 | reset | no control output unknown after reset | 12 of 12 outputs known (Icarus) | c72b70d |
 | state read to write-back | at most 60 cycles | 5 cycles at the tile pins | d03c835 |
-| coverage | 90% of lines and branches | tile 100% and 100% of the counted points (two exclusions with reasons), top 93.3% and 94.0% | r16 |
-| IR drop | 0.5% in the tile, 2.5% at the top | tile 0.37%; top 2.00% (VDD) and 2.31% (VSS) with the bump feed points | r16 |
-| power | from the workload | tile 17.7 mW; top 318.6 mW at TT, the tiles included | r16 |
-| port skew | 50 ps | 46.1 ps at SS, 42.6 ps at TT, 40.8 ps at FF at the top (0 of 622 port registers over); r15 45.1 ps | r16 |
-| clock slew | 60 ps at TT | 32.6 ps at most on the top's 8,503 register clock pins; tile 24.0 ps | r16 |
+| coverage | 90% of lines and branches | tile 100% and 100% of the counted points (two exclusions with reasons), top 93.3% and 94.0% | r16 tile, r17 top |
+| IR drop | 0.5% in the tile, 2.5% at the top | tile 0.37%; top 1.95% (VDD) and 2.07% (VSS) with the bump feed points | r16 tile, r17 top |
+| power | from the workload | tile 17.7 mW; top 318.4 mW at TT, the tiles included | r16 tile, r17 top |
+| port skew | 50 ps | 39.9 ps at SS, 32.5 ps at TT, 35.7 ps at FF at the top (0 of 622 port registers over); r16 46.1 ps | r17 |
+| clock slew | 60 ps at TT | 41.4 ps at most on the top's 8,503 register clock pins (r16 32.6 ps); tile 24.0 ps | r17 top, r16 tile |
 
 ## Status
 
-The figures above come from r16 unless a row names another run: both
-levels rebuilt from a clean clone at commit 7cce67e with `make tile-gds
-tile-final-views top-place` and then `make signoff` (no file changed in
-between): together they built both levels from the committed files to
-GDS, and the second ran `signoff run --record` at both levels and every
-own check (record in runs/r16_clean_rebuild.rst; 17,487 s in all). The
-top's placement is byte for byte r12's; the tile's stage reports match
-r10's up to global route, and its detailed routing differs (83 vias more).
-Commit 64a92f9 adds trial options to the clock stage, all off by
-default; with them off the stage wrote the same database as r16's.
+The tile's figures come from r16 and the top's from r17, as each row
+says. r16 rebuilt both levels from a clean clone at commit 7cce67e with
+`make tile-gds tile-final-views top-place` and then `make signoff` (no
+file changed in between; record in runs/r16_clean_rebuild.rst, 17,487 s
+in all). r17 (commit 78035de, runs/r17_top_skew_plan.rst) started from
+r16's build: the same tile and the same top up to its clock tree, and
+`make top-gds` ran the new skew plan stage (`4_2_skew`) and every top
+stage after it to GDS; `signoff run --record` then ran at the top and
+the top's own checks ran beside it. The clock stage was not run again:
+its script changed after r16 only in comments and in options that are
+off by default, with which it wrote r16's database byte for byte (r16
+record), and its stamp was rewritten by hand. A clean `make signoff` at
+r17's commit has not been run; it would run the clock stage too.
 
 Closed:
 
 - The specification, interface notes, review table (DR-1 to DR-15),
   integration notes, models, case generator and the ten-run testbench.
 - The RTL of both levels at full size, built at W = 5 (r01).
-- `make signoff` from a clean clone (r16): both levels to GDS, SIGNOFF
-  PASS at both (tile 26 checks, top 29), and every own check but flat
-  timing's skew item passes.
+- `make signoff` from a clean clone (r16, commit 7cce67e): both levels
+  to GDS, SIGNOFF PASS at both (tile 26 checks, top 29), and every own
+  check but flat timing's skew item passes.
 - `pkx_tile`: routed to GDS and signed off (r08, r10, and again in r16
   after the rebuild), with coverage at 100% of the counted lines and
   branches.
-- `pkx_top` (r16): placed, clock tree, routed with 0 router violations, Vt
-  ECO (23 swaps), GDS, and signed off: SIGNOFF PASS, 29 checks, in
-  `build/signoff/pkx_top` of the clean clone (setup +2.1 ps at SS, hold
-  +3.4 ps at FF, port skew 46.1 ps, IR drop VDD 2.00% and VSS 2.31% with
-  the bump feed points, drc, lvs, levels, equiv, gate-level simulation,
-  power and mutants).
+- `pkx_top` (r17): placed, clock tree, skew plan, routed with 0 router
+  violations, Vt ECO (7 swaps), GDS, and signed off: SIGNOFF PASS, 29
+  checks (setup +16.3 ps at SS, hold +5.3 ps at FF, port skew 39.9 ps,
+  IR drop VDD 1.95% and VSS 2.07% with the bump feed points, drc, lvs,
+  levels, equiv, gate-level simulation, power and mutants). r16 signed
+  off the same way without the skew plan (setup +2.1 ps, hold +3.4 ps,
+  port skew 46.1 ps).
+- Skew plan (r17): `flow/pkx_top/clock_balance.py` walks a routed tree
+  from the clock port and plans a chain of BUFx2 delay cells in front of
+  each branch whose earliest sink comes more than 85 ps before the latest,
+  as far as its latest sink allows; the stage `4_2_skew` builds the
+  committed plan (`flow/pkx_top/skew_plan.tsv`, 10 sites from r16's tree)
+  before the tree's timing repair, and `make top-skew-plan` writes a new
+  plan from a build. Flat skew went from 167.5 ps to 108.5 ps, the tree
+  repair needed 446 hold buffers instead of 787, and setup went from
+  +2.1 ps to +16.3 ps.
 - Port skew and clock slew (r15, r16): the clock stage's port section
   judges its taps on global-route parasitics over the 622 port registers
   that sign-off counts, then moves the registers still more than 25 ps
@@ -111,11 +124,19 @@ Closed:
 
 Open:
 
-- Flat skew (own check, r16): 167.5 ps against 100 ps, from 407.2 ps
-  (gated window registers of spine column 2) to 574.7 ps (spine column 0);
-  4,618 of 45,098 sinks lie under 440 ps and 332 over 540 ps
-  (signoff/pending). The top's tree has not met DR-9's budget (its flops
-  and macros within 35 ps of the tiles' mean).
+- Flat skew (own check, r17): 108.5 ps against 100 ps, from 472.0 ps
+  (the feeder's `beat_codes` registers, under no chain of the plan) to
+  580.5 ps (spine column 0); 81 of 45,098 sinks lie under 480 ps and 102
+  over 570 ps (signoff/pending; r16 167.5 ps). The plan, judged on r16's
+  route, put the sinks from 484.0 to 574.7 ps; on r17's route the
+  branches without a chain moved by up to 12 ps, so a plan needs that
+  much room under the limit. DR-9's budget is not met either: 7,591 of
+  the top's 8,466 flops and SRAM pins lie within 35 ps of the tiles' mean
+  (r16 6,273), the rest from 55.2 ps before it to 53.3 ps after.
+- A second pass of the plan (r18): 22 sites, made on r17's tree with an
+  80 ps window by the planner's new option that carries a previous plan
+  on. It has not been signed off, and the committed plan is still r16's
+  (see the r17 record for its state).
 - The flat figures move with small changes of the inputs: r15, the same
   flow on the same placement with a tile whose views differ by about
   0.1 ps, read insertion 623.3 ps and FF hold -4.1 ps. The port section's
@@ -124,14 +145,17 @@ Open:
   their candidate's driver took the latest flop 53 ps earlier but left
   the pixel registers up to 40 ps from the mean, so they are not the
   default.
-- Port skew passes with 3.9 ps to spare (46.1 ps at SS).
+- Port skew passes with 10.1 ps to spare (39.9 ps at SS, r17; r16 had
+  3.9 ps).
 - The global-route stage holds the clock tree's cells FIRM through its
   legalizations; in r13 its first legalization after repair found no site
   within 27 um for two cells in the crowded strip at the north end of the
   channel between tiles 2 and 4 (AXI4-Lite port buffers, flops, about 90
   hold cells and the register clock's delay buffers), and its second try
-  with 100 um of vertical reach placed them. That strip is short of room;
-  widening the port zone changes the floorplan and was not tried.
+  with 100 um of vertical reach placed them; in r17 the first try failed
+  the same way on `u_registers.s_axil_rvalid` and the second placed it.
+  That strip is short of room; widening the port zone changes the
+  floorplan and was not tried.
 - The ECO stage with new cells and routing (flow/pkx_top/eco.tcl) is not
   in the flow: its detailed route on r10 stood at 5,420 violations after
   a 32-minute first pass and was stopped. `TOP_FINAL_FROM=5_2_eco` names
@@ -245,12 +269,16 @@ the placed tile and the synthesized top. On a clean clone with 15 cores,
 c921e14 run at low priority beside the top's global-route stage,
 768 s at 799ae9d, 828 s at a352563, 823 s at e2fd165, 932 s at be6cc0f,
 1,142 s at 64a92f9 run at low priority beside the top's detailed
-route, and 905 s at 729eb7e.
+route, 905 s at 729eb7e, and 875 s at 78035de beside the top's tree
+repair and global route.
 
 Each stage target saves a database under `build/`: `make tile-gds`,
 `make tile-final-views`, `make top-place`, `make top-cts`,
 `make top-route-global`, `make top-route`, `make top-vt-eco`, `make top-eco`,
-`make top-gds`. The top's final stage takes the Vt ECO's database
+`make top-gds`; `make top-cts` runs the skew plan stage (`4_2_skew`)
+between the clock tree (`4_1_cts`) and its repair (`4_cts`), and `make
+top-skew-plan` writes a new plan (`flow/pkx_top/skew_plan.tsv`) from the
+build's routed top. The top's final stage takes the Vt ECO's database
 (`5_2_vt`) unless `TOP_FINAL_FROM` names another (`5_route` leaves the
 ECO out, `5_2_eco` takes the ECO stage with routing). A stage is rebuilt when the
 content of its inputs changes; `md5sum -c build/pkx_*/stamps/*.md5` shows
