@@ -473,6 +473,16 @@ clock pins, hung on the net of the register tree at which it switches
 nearest the mean of the top's flops, so that its clock pins see a short
 wire.
 
+The tree builder also balances the tiles' clock pins and the clock gates
+(its macro tree) against its own estimate of the register tree, which the
+routed register tree overruns (by about 70 ps in r16). No sink can be made
+earlier without a new tree, so a skew plan makes the early branches later:
+after the tree and before its timing repair, chains of BUFx2 delay cells
+go in front of the branches whose earliest sink comes more than 85 ps
+before the latest, each as long as that branch's latest sink allows. The
+plan is made from the routed tree of an earlier run and committed
+(``flow/pkx_top/skew_plan.tsv``); the runs in ``runs/`` give its effect.
+
 Port budgets count from the mean clock arrival: pixels 450 ps input delay,
 results 500 ps output delay (``m_axis_tready`` 500 ps input delay),
 AXI4-Lite 1,100 ps in and out on ``s_axil_aclk``. In shift mode every port
