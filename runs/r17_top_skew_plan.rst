@@ -171,7 +171,8 @@ more delay, and 12 new ones, among them the feeder's pixel port taps
 first version counted 19 ps for a single cell and gave
 ``clkbuf_3_1_0_clk_regs/A`` one within 19.2 ps of room, which the stage
 refused (no chain fits; 21.6 ps read); the planner now counts 22, 27 and
-35 ps for a single cell, as the stage reads them. That plan is r18, below.
+35 ps for a single cell, as the stage reads them. That plan is r18, below
+(``runs/r18_skew_plan.tsv``).
 
 Notes
 -----
@@ -186,3 +187,30 @@ Notes
   (r17's tree against the plan).
 * The clock stage's stamp was rewritten by hand for this run (see the
   top of this record); a clean build runs the clock stage again.
+
+r18: the second pass, not adopted
+---------------------------------
+
+r18 ran the 22-site plan (``runs/r18_skew_plan.tsv``, written by
+``clock_balance.py`` at commit aa4c43b from r17's tree with r17's plan
+carried on) in a scratch checkout of commit cce089f with that plan in
+place of ``flow/pkx_top/skew_plan.tsv``, and a copy of r17's build: ``make
+top-gds`` from ``4_2_skew`` on (8,206 s). The scratch checkout's newer file
+dates made make write the tile's views and GDS again; the views came out
+byte for byte r16's.
+
+* ``4_2_skew``: 22 chains, 30 cells, each within 4 ps of its planned
+  delay (the feeder taps ``clkbuf_port_5`` and ``clkbuf_port_6`` 3.6 ps
+  over); tree repair 458 hold buffers; global route without overflow,
+  setup +1.2 ps (r17 +11.0 ps); detailed route 0 violations; Vt ECO 15
+  swaps, setup +9.5 ps, hold +3.6 ps in its own reading.
+* Flat timing at SS in the functional mode (the check's own two sta runs
+  for that mode and corner, not the make target): setup +9.5 ps, hold
+  +4.2 ps, but insertion **632.3 ps** at
+  ``u_spine_column_2.u_state_ram_south_1.u_macro/wclk`` against 595 ps,
+  and skew 140.1 ps (492.2 to 632.3 ps). The earliest sink rose by 20 ps
+  as planned; one SRAM clock pin came about 50 ps past the plan's latest
+  sink. Why was not analysed. Sign-off was not run on r18.
+
+r18 is worse than r17 on both flat items, so the committed plan stays
+r16's, and r17's figures stand.

@@ -134,9 +134,12 @@ Open:
   the top's 8,466 flops and SRAM pins lie within 35 ps of the tiles' mean
   (r16 6,273), the rest from 55.2 ps before it to 53.3 ps after.
 - A second pass of the plan (r18): 22 sites, made on r17's tree with an
-  80 ps window by the planner's new option that carries a previous plan
-  on. It has not been signed off, and the committed plan is still r16's
-  (see the r17 record for its state).
+  80 ps window by the planner's option that carries a previous plan on,
+  raised the earliest sink to 492.2 ps but put one SRAM clock pin
+  (`u_spine_column_2.u_state_ram_south_1`) at 632.3 ps, past the 595 ps
+  insertion limit (flat skew 140.1 ps); the cause was not analysed and the
+  plan was not adopted (r17 record). r17 landed within about 12 ps of its
+  plan at every sink; r18 did not, at that pin.
 - The flat figures move with small changes of the inputs: r15, the same
   flow on the same placement with a tile whose views differ by about
   0.1 ps, read insertion 623.3 ps and FF hold -4.1 ps. The port section's
