@@ -483,6 +483,18 @@ before the latest, each as long as that branch's latest sink allows. The
 plan is made from the routed tree of an earlier run and committed
 (``flow/pkx_top/skew_plan.tsv``); the runs in ``runs/`` give its effect.
 
+Routing moves the branches again (r17: up to 12 ps against the plan; r18:
+two clock nets detoured by the detailed router, one SRAM clock pin 50 ps
+late), so the Vt ECO stage balances the routed tree once more before it
+mends the data paths: a tree cell takes another Vt flavour of the same
+size and pins, which moves every sink below it by a few ps while every
+wire stays as routed. The earliest sink's branch takes a slower flavour
+at the highest cell where no sink below passes the routed tree's latest,
+or the latest sink's branch a faster one, until the sinks lie within
+95 ps; a swap stands only where the port registers stay near the core
+flops' mean and the worst setup and hold slack keep their floors
+(``flow/pkx_top/skew_eco.tcl``).
+
 Port budgets count from the mean clock arrival: pixels 450 ps input delay,
 results 500 ps output delay (``m_axis_tready`` 500 ps input delay),
 AXI4-Lite 1,100 ps in and out on ``s_axil_aclk``. In shift mode every port

@@ -29,7 +29,7 @@ $(eval $(call content_stamp,$(TOP_DIR)/stamps/groute.md5,flow/pkx_top/groute.tcl
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/route.md5,flow/lib/route.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/final.md5,flow/lib/final.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/eco.md5,flow/pkx_top/eco.tcl flow/pkx_top/hold_cells.tcl))
-$(eval $(call content_stamp,$(TOP_DIR)/stamps/vt_eco.md5,flow/pkx_top/vt_eco.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/vt_eco.md5,flow/pkx_top/vt_eco.tcl flow/pkx_top/skew_eco.tcl flow/pkx_top/clock_sinks.tcl))
 
 $(TOP_DIR)/stamps/views.md5: | $(TILE_VIEWS)
 
@@ -114,7 +114,10 @@ $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/stamps/eco.md5
 
 # VT ECO
 # The last hold misses are mended by Vt swaps on the routed database,
-# which need no routing (flow/pkx_top/vt_eco.tcl).
+# which need no routing (flow/pkx_top/vt_eco.tcl); before them the core
+# clock's tree is balanced by Vt swaps of its own cells
+# (flow/pkx_top/skew_eco.tcl, with the tile figures of the skew plan
+# below).
 $(TOP_DIR)/5_2_vt.odb: NUM_THREADS := $(TOP_ROUTE_THREADS)
 $(TOP_DIR)/5_2_vt.odb: OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS)
 $(TOP_DIR)/5_2_vt.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/stamps/vt_eco.md5
@@ -157,7 +160,8 @@ $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/lib/picture.tcl flow/lib/pic
 # The window is under the 100 ps limit by the routing's own scatter. The
 # tiles' insertion (flops 184 to 206 ps after the clock pin at 32 ps of
 # pin slew, 0.134 ps more a ps of slew beyond) is r16's flat reading of
-# the eight tiles against their pins' arrival and slew.
+# the eight tiles against their pins' arrival and slew; the skew swaps of
+# the Vt ECO stage (flow/pkx_top/skew_eco.tcl) hold the same figures.
 SKEW_PLAN := flow/$(TOP)/skew_plan.tsv
 SKEW_PLAN_SOURCE ?= this build's 6_final
 SKEW_WINDOW_PS ?= 85

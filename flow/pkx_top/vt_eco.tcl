@@ -64,6 +64,11 @@ pkx::timing_summary $pkx::reports/5_2_vt.before.rpt
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
 
+# The core clock's tree is balanced first (flow/pkx_top/skew_eco.tcl), so
+# that the data swaps below mend setup and hold against the final tree.
+source flow/pkx_top/clock_sinks.tcl
+source flow/pkx_top/skew_eco.tcl
+
 # The slower flavour of a cell, or "" for a cell that is RVT already or
 # has no flavours.
 proc pkx::slower_master {name} {
@@ -267,4 +272,5 @@ puts $handle "hold_endpoints_below_zero $hold_remaining"
 puts $handle "setup_endpoints_below_zero $setup_remaining"
 puts $handle "slew_swaps $slew_fixed"
 puts $handle "slew_pins_left [llength [pkx::slew_pins]]"
+foreach line $skew_summary { puts $handle $line }
 close $handle
