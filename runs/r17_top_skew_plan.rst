@@ -210,7 +210,35 @@ byte for byte r16's.
   ``u_spine_column_2.u_state_ram_south_1.u_macro/wclk`` against 595 ps,
   and skew 140.1 ps (492.2 to 632.3 ps). The earliest sink rose by 20 ps
   as planned; one SRAM clock pin came about 50 ps past the plan's latest
-  sink. Why was not analysed. Sign-off was not run on r18.
+  sink. Sign-off was not run on r18.
+
+Why the SRAM pin came late (read at the next session from the tree of
+r18's ``6_final`` with its SPEF, ``flow/pkx_top/skew_tree.tcl``, against
+r17's, and from a global-route reading of r18's ``5_1_groute``): the
+plan's own additions on that branch came as planned (the chain at
+``clkbuf_1_1_0_clk_regs/A``, 38 to 60 ps). The rest came from the
+detailed router, which took two clock nets on detours that the global
+route did not have:
+
+======================================  ==========  ==========  ===================
+net                                     r17         r18         r18 at global route
+======================================  ==========  ==========  ===================
+``clknet_5_16_0_clk_regs`` (8 loads)    175 um,     295 um,     slew 108.5 ps at
+                                        M4 to M6;   M4 and M5;  ``clkbuf_leaf_185``
+                                        33.1 ps to  59.6 ps,
+                                        leaf 185,   slew 184 ps
+                                        slew 107 ps
+``clknet_1_1_1_clk_regs``               8.8 ps,     22.1 ps,    slew 29.4 ps
+                                        slew 32 ps  slew 69 ps
+======================================  ==========  ==========  ===================
+
+On the first net the SRAM clock buffer, 111 um from its driver, read
+68.7 ps of wire (r17 36.6 ps). In all, the SRAM pin came 89.4 ps later
+than in r17 (542.9 to 632.3 ps) and the flops on ``clkbuf_leaf_185_clk_regs``
+83.3 ps later (522.4 to 605.7 ps), 22 ps of each from the plan; 401
+sinks came over 580 ps. A plan made
+before routing can't foresee such a detour, which is why the skew swaps
+of r20 balance the tree after routing.
 
 r18 is worse than r17 on both flat items, so the committed plan stays
 r16's, and r17's figures stand.
