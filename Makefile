@@ -275,7 +275,11 @@ $(TOP_DIR)/6_final.png: $(TOP_DIR)/6_final.odb flow/lib/picture.tcl flow/lib/pic
 # Every level from the committed files to GDS, the sign-off command at
 # both levels and the own checks. Every step runs, and the target fails
 # when any of them failed. Only a verdict of SIGNOFF PASS counts as a pass.
+# The tile's sign-off runs beside the top's back end (SIGNOFF_TILE_JOBS),
+# and the own checks beside the top's sign-off (SIGNOFF_JOBS), which
+# reads the tile's run for its levels check and so comes after it.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_TILE_JOBS ?= 4
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 OWN_CHECKS := tile-check-floorplan check-floorplan-fails check-floorplan-top check-floorplan-top-fails \
   check-floorplan-routed top-bumps-check check-flat-timing check-flat-timing-fails \
@@ -283,23 +287,37 @@ OWN_CHECKS := tile-check-floorplan check-floorplan-fails check-floorplan-top che
   check-reset check-reset-fails check-tile-bench check-tile-bench-fails \
   check-state-latency check-state-latency-fails
 
+# One level's sign-off run into its log, and its verdict line.
+signoff_level = $(SIGNOFF) signoff/$(1).toml --record -j $(2) > $(BUILD)/signoff/$(1).log 2>&1; \
+  verdict=$$(grep -E '^SIGNOFF ' $(BUILD)/signoff/$(1).log | tail -n 1); \
+  echo "$${verdict:-SIGNOFF ERROR $(1) (no verdict)}" > $(BUILD)/signoff/$(1).verdict
+
 .PHONY: signoff
 signoff:
 	$(MAKE) --no-print-directory tile-gds tile-final-views
-	$(MAKE) --no-print-directory top-gds
 	@mkdir -p $(BUILD)/signoff
-	@: > $(SIGNOFF_SUMMARY); failed=0; \
+	@rm -f $(BUILD)/signoff/*.verdict $(BUILD)/signoff/checks.summary
+	@{ $(call signoff_level,$(TILE),$(SIGNOFF_TILE_JOBS)); } & \
+	$(MAKE) --no-print-directory top-gds; top=$$?; \
+	wait; exit $$top
+	@{ $(call signoff_level,$(TOP),$(SIGNOFF_JOBS)); } & \
+	: > $(BUILD)/signoff/checks.summary; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1; then \
+	    echo "PASS $$check" >> $(BUILD)/signoff/checks.summary; \
+	  else \
+	    echo "FAIL $$check (see $(BUILD)/signoff/$$check.log)" >> $(BUILD)/signoff/checks.summary; \
+	  fi; \
+	done; \
+	wait
+	@failed=0; : > $(SIGNOFF_SUMMARY); \
 	for level in $(TILE) $(TOP); do \
-	  $(SIGNOFF) signoff/$$level.toml --record -j $(SIGNOFF_JOBS) 2>&1 | tee $(BUILD)/signoff/$$level.log || true; \
-	  verdict=$$(grep -E '^SIGNOFF ' $(BUILD)/signoff/$$level.log | tail -n 1); \
+	  cat $(BUILD)/signoff/$$level.log; \
+	  verdict=$$(cat $(BUILD)/signoff/$$level.verdict 2>/dev/null); \
 	  echo "$${verdict:-SIGNOFF ERROR $$level (no verdict)}" >> $(SIGNOFF_SUMMARY); \
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
 	done; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check > $(BUILD)/signoff/$$check.log 2>&1; then \
-	    echo "PASS $$check" >> $(SIGNOFF_SUMMARY); \
-	  else \
-	    echo "FAIL $$check (see $(BUILD)/signoff/$$check.log)" >> $(SIGNOFF_SUMMARY); failed=1; \
-	  fi; \
-	done; \
+	cat $(BUILD)/signoff/checks.summary >> $(SIGNOFF_SUMMARY); \
+	grep -q '^FAIL' $(BUILD)/signoff/checks.summary && failed=1; \
+	test -s $(BUILD)/signoff/checks.summary || failed=1; \
 	cat $(SIGNOFF_SUMMARY); exit $$failed

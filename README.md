@@ -287,7 +287,9 @@ ECO out, `5_2_eco` takes the ECO stage with routing). A stage is rebuilt when th
 content of its inputs changes; `md5sum -c build/pkx_*/stamps/*.md5` shows
 which. `make signoff` builds both levels from the committed files to GDS,
 runs `signoff run --record` at both levels and every own check, and fails
-unless both levels read SIGNOFF PASS and every check passes. The own
+unless both levels read SIGNOFF PASS and every check passes; the tile's
+sign-off runs beside the top's back end (`SIGNOFF_TILE_JOBS`, 4) and the
+own checks beside the top's sign-off (`SIGNOFF_JOBS`, 8). The own
 checks also run alone: `make check-flat-timing`, `check-scan-tile`,
 `check-scan-top`, `check-scan-in-cone`, `check-reset`,
 `check-state-latency`, `check-tile-bench`, `check-floorplan-top` and
