@@ -180,3 +180,23 @@ stage was not reached.
      - 0
      - 0
      - 8,055 in cells, 77,978 in tiles and macros at the top (sign-off figures)
+   * - `r18 <r17_top_skew_plan.rst>`_
+     - cce089f with ``runs/r18_skew_plan.tsv``
+     - pkx_top (r16's tile)
+     - second skew plan, top from the plan stage to GDS; not adopted (flat insertion 632.3 ps, skew 140.1 ps, from two clock nets that the detailed router detoured)
+     - +9.5 (SS, Vt ECO's reading)
+     - 0
+     - +3.6 (Vt ECO's reading)
+     - 0
+     - 0
+     - not read
+   * - `r20 <r20_skew_swaps.rst>`_
+     - f857eac (skew swaps at 61ad129)
+     - pkx_top (r17's route, r16's tile)
+     - skew swaps in the Vt ECO stage on r17's route, final, GDS, full sign-off at the top (SIGNOFF PASS); flat skew 94.5 ps
+     - +16.2 (SS, top)
+     - 0
+     - +5.4 (FF), +14.1 (SS) at the top
+     - 0
+     - 0
+     - 8,055 in cells, 77,978 in tiles and macros at the top (sign-off figures)
