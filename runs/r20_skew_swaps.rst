@@ -80,6 +80,11 @@ skew                    **94.5 ps** (486.0 to       108.5 ps (472.0 to
                         580.4 ps, mean 525.9 ps)    580.5 ps)
 ======================  ==========================  =========================
 
+DR-9's budget for the top's own sinks (within 35 ps of the tiles' mean,
+527.2 ps, read from the flat check's sink list): 8,122 of the top's 8,466
+flops and SRAM pins (r17 7,591), the rest from 41.2 ps before that mean
+to 53.2 ps after (r17 55.2 and 53.3 ps), so that item is still not met.
+
 ``signoff run signoff/pkx_top.toml -j 8`` on that build, from a checkout
 of commit f857eac (the tile's run of r17's build for the levels check):
 **SIGNOFF PASS, 29 checks**, 3,289 s in all (drc the longest). Against r17:
