@@ -39,7 +39,7 @@ view with a 10% derate and are estimates.
 | routed top | setup and hold at SS and FF | setup +16.3 ps at SS; hold +9.7 ps at SS, +23.3 ps at TT, +5.3 ps at FF, both modes; 0 router violations | r17 (r16: +2.1 ps, +3.4 ps at FF) |
 | flat timing | setup and hold across the hierarchy | setup +10.2 ps at SS in the functional mode; hold +15.0 ps at SS and +4.1 ps at FF in the functional mode, +36.4 ps and +4.1 ps in the shift mode; hold inside the tiles 4.1 ps worse than alone at SS | r17 (r16: +8.9 ps, +2.1 ps at FF) |
 | insertion delay | at most 595 ps | 580.5 ps at most, flat, SS (`u_spine_column_0.drain_data[130]`); r16 574.7 ps, r15 623.3 ps on the same placement | r17 |
-| skew | at most 100 ps | **108.5 ps, not met** (472.0 to 580.5 ps over 45,098 sinks, with the skew plan); r16 167.5 ps, r15 206.5 ps | r17 |
+| skew | at most 100 ps | **108.5 ps, not met** (472.0 to 580.5 ps over 45,098 sinks, with the skew plan); r16 167.5 ps, r15 206.5 ps. The skew swaps of the Vt ECO stage on r17's route read 94.5 ps (r20, a trial on r17's build) | r17; r20 at f857eac |
 | throughput | 32 pixels a cycle | `pixels_per_cycle` 32 | r16 |
 | drain | 256 cycles a packet | `drain_cycles` 256 | r16 |
 | size | about 224,000 cells | 317,175 placed and routed (8 x 34,057 + 44,719) | r16 tile, r17 top |
@@ -71,7 +71,12 @@ the top's own checks ran beside it. The clock stage was not run again:
 its script changed after r16 only in comments and in options that are
 off by default, with which it wrote r16's database byte for byte (r16
 record), and its stamp was rewritten by hand. A clean `make signoff` at
-r17's commit has not been run; it would run the clock stage too.
+r17's commit has not been run; it would run the clock stage too. r20
+(runs/r20_skew_swaps.rst) took r17's routed top through the Vt ECO stage
+with the new skew swaps (commit 61ad129), the final stage and GDS, and
+read flat skew 94.5 ps and SIGNOFF PASS at the top; it stands on r17's
+build, so the top's figures above stay r17's. A clean `make signoff`
+with the skew swaps (r19) had not ended when this was written.
 
 Closed:
 
@@ -100,6 +105,13 @@ Closed:
   plan from a build. Flat skew went from 167.5 ps to 108.5 ps, the tree
   repair needed 446 hold buffers instead of 787, and setup went from
   +2.1 ps to +16.3 ps.
+- Skew swaps (r20): the Vt ECO stage first balances the core clock's
+  routed tree by Vt swaps of its own cells (`flow/pkx_top/skew_eco.tcl`),
+  the earliest sink's branch slower or the latest's faster, while the
+  port registers stay near the core flops' mean, setup and hold keep
+  their floors, and hold at the flops fed straight from a tile keeps
+  15 ps. On r17's route: 11 swaps, flat skew 108.5 to 94.5 ps, port
+  skew 39.9 to 28.5 ps at SS, flat FF hold +4.2 ps, SIGNOFF PASS.
 - Port skew and clock slew (r15, r16): the clock stage's port section
   judges its taps on global-route parasitics over the 622 port registers
   that sign-off counts, then moves the registers still more than 25 ps
@@ -137,9 +149,12 @@ Open:
   80 ps window by the planner's option that carries a previous plan on,
   raised the earliest sink to 492.2 ps but put one SRAM clock pin
   (`u_spine_column_2.u_state_ram_south_1`) at 632.3 ps, past the 595 ps
-  insertion limit (flat skew 140.1 ps); the cause was not analysed and the
-  plan was not adopted (r17 record). r17 landed within about 12 ps of its
-  plan at every sink; r18 did not, at that pin.
+  insertion limit (flat skew 140.1 ps), and was not adopted. The cause,
+  read afterwards from r18's routed tree: the detailed router took two
+  clock nets on detours that their global route did not have
+  (`clknet_5_16_0_clk_regs` 175 to 295 um, 33 to 60 ps to its leaves),
+  so a plan made before routing can't hold; the skew swaps of r20 act
+  after routing instead (r17 record).
 - The flat figures move with small changes of the inputs: r15, the same
   flow on the same placement with a tile whose views differ by about
   0.1 ps, read insertion 623.3 ps and FF hold -4.1 ps. The port section's
