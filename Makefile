@@ -288,8 +288,8 @@ OWN_CHECKS := tile-check-floorplan check-floorplan-fails check-floorplan-top che
   check-state-latency check-state-latency-fails
 
 # One level's sign-off run into its log, and its verdict line.
-signoff_level = $(SIGNOFF) signoff/$(1).toml --record -j $(2) > $(BUILD)/signoff/$(1).log 2>&1; \
-  verdict=$$(grep -E '^SIGNOFF ' $(BUILD)/signoff/$(1).log | tail -n 1); \
+signoff_level = $(SIGNOFF) signoff/$(1).toml --record -j $(2) > $(BUILD)/signoff/$(1).log 2>&1 || true; \
+  verdict=$$(grep -E '^SIGNOFF ' $(BUILD)/signoff/$(1).log | tail -n 1 || true); \
   echo "$${verdict:-SIGNOFF ERROR $(1) (no verdict)}" > $(BUILD)/signoff/$(1).verdict
 
 .PHONY: signoff
@@ -298,7 +298,7 @@ signoff:
 	@mkdir -p $(BUILD)/signoff
 	@rm -f $(BUILD)/signoff/*.verdict $(BUILD)/signoff/checks.summary
 	@{ $(call signoff_level,$(TILE),$(SIGNOFF_TILE_JOBS)); } & \
-	$(MAKE) --no-print-directory top-gds; top=$$?; \
+	top=0; $(MAKE) --no-print-directory top-gds || top=$$?; \
 	wait; exit $$top
 	@{ $(call signoff_level,$(TOP),$(SIGNOFF_JOBS)); } & \
 	: > $(BUILD)/signoff/checks.summary; \
@@ -318,6 +318,6 @@ signoff:
 	  case "$$verdict" in "SIGNOFF PASS"*) ;; *) failed=1 ;; esac; \
 	done; \
 	cat $(BUILD)/signoff/checks.summary >> $(SIGNOFF_SUMMARY); \
-	grep -q '^FAIL' $(BUILD)/signoff/checks.summary && failed=1; \
+	if grep -q '^FAIL' $(BUILD)/signoff/checks.summary; then failed=1; fi; \
 	test -s $(BUILD)/signoff/checks.summary || failed=1; \
 	cat $(SIGNOFF_SUMMARY); exit $$failed
