@@ -46,6 +46,8 @@ set skew_setup_floor_ps 5.0
 set skew_hold_floor_ps -8.0
 set skew_tile_hold_ps 15.0
 set skew_max_swaps 120
+set skew_setup_target_ps 2.0
+set skew_setup_rounds 6
 set skew_port_exclude {clk s_axil_* scan_en}
 
 # The flavour ladder of a cell, slowest last.
@@ -78,8 +80,9 @@ set skew_sinks {}
 array unset skew_below
 array unset skew_above
 array unset skew_kind
+array unset skew_cell_above
 proc pkx::skew_walk {net above} {
-  global skew_sinks skew_below skew_above skew_kind
+  global skew_sinks skew_below skew_above skew_kind skew_cell_above
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
@@ -89,6 +92,7 @@ proc pkx::skew_walk {net above} {
       set pin_name $name/[[$iterm getMTerm] getName]
       set kind [expr {[$master getName] eq "pkx_tile" ? "tile" : "sram"}]
     } elseif {[set output [pkx::skew_output $inst]] ne ""} {
+      set skew_cell_above($name) $above
       pkx::skew_walk [$output getNet] [concat $above [list $name]]
       continue
     } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
@@ -343,6 +347,116 @@ for {set round 0} {[llength $skew_swaps] < $skew_max_swaps} {incr round} {
   if {!$moved} break
 }
 
+# SETUP
+# Setup misses on the core clock whose capture clock can come later: an
+# endpoint under skew_setup_target_ps takes a slower flavour at the
+# lowest cell above its clock pin (a flop's, a clock gate's or a tile's)
+# where no sink below passes the latest sink, under the same bounds as
+# above, if the endpoint's setup slack gains and the worst setup slack
+# does not fall. r19's clean rebuild left the paths from m_axis_tready to
+# the drain's output clock gate at -18.0 ps here, where the Vt ECO's own
+# setup pass, with their cells in SLVT already, reached -11.3 ps.
+proc pkx::skew_clock_cells {end_pin} {
+  global skew_above skew_cell_above skew_kind
+  set inst [$end_pin instance]
+  set inst_name [get_full_name $inst]
+  set db_inst [[ord::get_db_block] findInst [string map {[ \\[ ] \\]} $inst_name]]
+  if {$db_inst eq "NULL"} { set db_inst [[ord::get_db_block] findInst $inst_name] }
+  if {$db_inst eq "NULL"} { return {} }
+  set name [$db_inst getName]
+  if {[info exists skew_cell_above($name)]} { return [lreverse $skew_cell_above($name)] }
+  foreach pin_name [list $name/CLK $name/clk] {
+    if {[info exists skew_above($pin_name)]} { return [lreverse $skew_above($pin_name)] }
+  }
+  return {}
+}
+
+proc pkx::skew_try_setup {cell master end_pin} {
+  global skew_below skew_low skew_high skew_cap skew_port_cap skew_hold_cap skew_swaps
+  global skew_tile_fed skew_tile_hold_ps
+  set inst [get_cells -quiet $cell]
+  if {$inst eq ""} { pkx::fail "skew swaps: no timer cell for $cell" }
+  set old [get_property $inst ref_name]
+  set names $skew_below($cell)
+  foreach name $names { set saved($name) [list $skew_low($name) $skew_high($name)] }
+  set fed_names {}
+  foreach name $names {
+    if {[info exists skew_tile_fed($name)]} { lappend fed_names $name }
+  }
+  foreach name $fed_names {
+    foreach pin $skew_tile_fed($name) { set fed_before([get_full_name $pin]) [get_property $pin slack_min] }
+  }
+  set end_name [get_full_name $end_pin]
+  set slack_before [get_property $end_pin slack_max]
+  set wns_before [pkx::skew_path_wns max]
+  replace_cell $inst $master
+  pkx::skew_read $names
+  set fed_worst ""
+  foreach name $fed_names {
+    foreach pin $skew_tile_fed($name) {
+      set slack [get_property $pin slack_min]
+      set keep [expr {min($skew_tile_hold_ps, $fed_before([get_full_name $pin]))}]
+      if {$slack < $keep - 0.05 && ($fed_worst eq "" || $slack < [lindex $fed_worst 1])} {
+        set fed_worst [list [get_full_name $pin] $slack]
+      }
+    }
+  }
+  lassign [pkx::skew_span $names] - low - high
+  set slack_after [get_property [get_pins $end_name] slack_max]
+  set reason ""
+  if {$slack_after <= $slack_before + 0.5} {
+    set reason [format "setup at the endpoint %.1f ps" $slack_after]
+  } elseif {$high > $skew_cap + 0.05} {
+    set reason [format "a sink at %.1f ps" $high]
+  } elseif {$fed_worst ne ""} {
+    set reason [format "hold %.1f ps at %s, fed by a tile" [lindex $fed_worst 1] [lindex $fed_worst 0]]
+  } elseif {[set distance [pkx::skew_port_distance]] > $skew_port_cap} {
+    set reason [format "port registers %.1f ps from the mean" $distance]
+  } elseif {[set setup [pkx::skew_path_wns max]] < $wns_before - 0.05} {
+    set reason [format "setup %.1f ps" $setup]
+  } elseif {[set hold [pkx::skew_path_wns min]] < $skew_hold_cap} {
+    set reason [format "hold %.1f ps" $hold]
+  }
+  if {$reason ne ""} {
+    replace_cell $inst $old
+    foreach name $names { lassign $saved($name) skew_low($name) skew_high($name) }
+    puts [format "skew swaps: setup at %s: %s %s to %s refused (%s)" $end_name $cell $old $master $reason]
+    return 0
+  }
+  lappend skew_swaps [list $cell $old $master $end_name $slack_before $slack_before $slack_after $slack_after]
+  puts [format "skew swaps: setup at %s: %s %s to %s, %.1f to %.1f ps; worst setup %.1f ps, hold %.1f ps, port registers %.1f ps" \
+    $end_name $cell $old $master $slack_before $slack_after $setup $hold $distance]
+  return 1
+}
+
+set skew_setup_swaps 0
+set skew_setup_refused [dict create]
+for {set round 0} {$round < $skew_setup_rounds && [llength $skew_swaps] < $skew_max_swaps} {incr round} {
+  set ends {}
+  foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $skew_setup_target_ps] {
+    set end_pin [$path_end pin]
+    if {[$end_pin is_top_level_port]} continue
+    if {[sta::time_sta_ui [$path_end slack]] >= $skew_setup_target_ps} continue
+    lappend ends [get_full_name $end_pin]
+  }
+  puts "skew swaps: setup round $round, [llength $ends] endpoints under $skew_setup_target_ps ps"
+  if {![llength $ends]} break
+  set moved 0
+  foreach end_name $ends {
+    set end_pin [get_pins $end_name]
+    if {[get_property $end_pin slack_max] >= $skew_setup_target_ps} continue
+    foreach cell [pkx::skew_clock_cells $end_pin] {
+      set master [pkx::skew_flavour [get_property [get_cells $cell] ref_name] 1]
+      if {$master eq "" || [dict exists $skew_setup_refused "$cell $master $end_name"]} continue
+      lassign [pkx::skew_span $skew_below($cell)] - - - high
+      if {$high + 0.5 > $skew_cap} continue
+      if {[pkx::skew_try_setup $cell $master $end_pin]} { incr moved; incr skew_setup_swaps; break }
+      dict set skew_setup_refused "$cell $master $end_name" 1
+    }
+  }
+  if {!$moved} break
+}
+
 pkx::skew_read $skew_sinks
 lassign [pkx::skew_span $skew_sinks] skew_first skew_earliest skew_last skew_latest
 set skew_port_end [pkx::skew_port_distance]
@@ -358,6 +472,7 @@ foreach swap $skew_swaps {
 close $handle
 set skew_summary [list \
   [format "skew_swaps %d" [llength $skew_swaps]] \
+  [format "skew_setup_swaps %d" $skew_setup_swaps] \
   [format "skew_before_ps %.1f" [expr {[lindex $skew_start 1] - [lindex $skew_start 0]}]] \
   [format "skew_earliest_before_ps %.1f" [lindex $skew_start 0]] \
   [format "skew_latest_before_ps %.1f" [lindex $skew_start 1]] \
