@@ -493,7 +493,10 @@ at the highest cell where no sink below passes the routed tree's latest,
 or the latest sink's branch a faster one, until the sinks lie within
 95 ps; a swap stands only where the port registers stay near the core
 flops' mean and the worst setup and hold slack keep their floors
-(``flow/pkx_top/skew_eco.tcl``).
+(``flow/pkx_top/skew_eco.tcl``). Then a setup miss whose capture clock
+can come later takes a slower flavour at the lowest tree cell above its
+capture pin, under the same bounds, where the miss gains and the worst
+setup slack does not fall.
 
 Port budgets count from the mean clock arrival: pixels 450 ps input delay,
 results 500 ps output delay (``m_axis_tready`` 500 ps input delay),
