@@ -38,8 +38,8 @@ view with a 10% derate and are estimates.
 | routed tile | setup and hold at SS and FF | setup +65.8 ps at SS; hold +37.1 ps at SS, +26.0 ps at TT, +9.5 ps at FF; 0 router violations; DRC, LVS pass | r16 |
 | routed top | setup and hold at SS and FF | setup +16.3 ps at SS; hold +9.7 ps at SS, +23.3 ps at TT, +5.3 ps at FF, both modes; 0 router violations | r17 (r16: +2.1 ps, +3.4 ps at FF) |
 | flat timing | setup and hold across the hierarchy | setup +10.2 ps at SS in the functional mode; hold +15.0 ps at SS and +4.1 ps at FF in the functional mode, +36.4 ps and +4.1 ps in the shift mode; hold inside the tiles 4.1 ps worse than alone at SS | r17 (r16: +8.9 ps, +2.1 ps at FF) |
-| insertion delay | at most 595 ps | 580.5 ps at most, flat, SS (`u_spine_column_0.drain_data[130]`); r16 574.7 ps, r15 623.3 ps on the same placement | r17 |
-| skew | at most 100 ps | **108.5 ps, not met** (472.0 to 580.5 ps over 45,098 sinks, with the skew plan); r16 167.5 ps, r15 206.5 ps. The skew swaps of the Vt ECO stage on r17's route read 94.5 ps (r20, a trial on r17's build) | r17; r20 at f857eac |
+| insertion delay | at most 595 ps | 580.5 ps at most, flat, SS (`u_spine_column_0.drain_data[130]`); r16 574.7 ps, r15 623.3 ps on the same placement; r20 580.4 ps, r19 586.4 ps | r17 |
+| skew | at most 100 ps | 94.4 ps flat at SS (492.0 to 586.4 ps over 45,098 sinks) on the clean rebuild with the skew swaps, whose top misses setup (r19, below); 94.5 ps on r17's route (r20, SIGNOFF PASS at the top); r17 108.5 ps, r16 167.5 ps | r19 at 2316917; r20 at f857eac; r17 |
 | throughput | 32 pixels a cycle | `pixels_per_cycle` 32 | r16 |
 | drain | 256 cycles a packet | `drain_cycles` 256 | r16 |
 | size | about 224,000 cells | 317,175 placed and routed (8 x 34,057 + 44,719) | r16 tile, r17 top |
@@ -75,8 +75,20 @@ r17's commit has not been run; it would run the clock stage too. r20
 (runs/r20_skew_swaps.rst) took r17's routed top through the Vt ECO stage
 with the new skew swaps (commit 61ad129), the final stage and GDS, and
 read flat skew 94.5 ps and SIGNOFF PASS at the top; it stands on r17's
-build, so the top's figures above stay r17's. A clean `make signoff`
-with the skew swaps (r19) had not ended when this was written.
+build, so the top's figures above stay r17's.
+
+r19 (runs/r19_clean_rebuild.rst) ran `make signoff SIGNOFF_JOBS=12` from
+a clean clone, in three passes in that clone: commit a02af49 to the top's
+detailed route, then 314c84a (the skew swaps) and 2316917 (their setup
+section) from the Vt ECO stage on, with nothing that the earlier stages
+read changed in between. The tile came out byte for byte r16's and signs
+off again (SIGNOFF PASS, 26 checks). The top's global placement did not
+repeat r16's with the same inputs, so its tree differs; on it the skew
+swaps took flat skew from 106.9 to 94.4 ps, but the top reads **SIGNOFF
+FAIL**: setup -3.4 ps at SS on 7 endpoints from `m_axis_tready` to the
+drain (the Vt ECO stage read +4.4 ps on them, from an SDC reference for
+the port budgets that its own swaps had moved), and flat timing reads
+setup -9.0 ps at SS. Every other check of r19 is in its record.
 
 Closed:
 
@@ -136,25 +148,32 @@ Closed:
 
 Open:
 
-- Flat skew (own check, r17): 108.5 ps against 100 ps, from 472.0 ps
-  (the feeder's `beat_codes` registers, under no chain of the plan) to
-  580.5 ps (spine column 0); 81 of 45,098 sinks lie under 480 ps and 102
-  over 570 ps (signoff/pending; r16 167.5 ps). The plan, judged on r16's
-  route, put the sinks from 484.0 to 574.7 ps; on r17's route the
-  branches without a chain moved by up to 12 ps, so a plan needs that
-  much room under the limit. DR-9's budget is not met either: 7,591 of
-  the top's 8,466 flops and SRAM pins lie within 35 ps of the tiles' mean
-  (r16 6,273), the rest from 55.2 ps before it to 53.3 ps after.
-- A second pass of the plan (r18): 22 sites, made on r17's tree with an
-  80 ps window by the planner's option that carries a previous plan on,
-  raised the earliest sink to 492.2 ps but put one SRAM clock pin
-  (`u_spine_column_2.u_state_ram_south_1`) at 632.3 ps, past the 595 ps
-  insertion limit (flat skew 140.1 ps), and was not adopted. The cause,
-  read afterwards from r18's routed tree: the detailed router took two
-  clock nets on detours that their global route did not have
-  (`clknet_5_16_0_clk_regs` 175 to 295 um, 33 to 60 ps to its leaves),
-  so a plan made before routing can't hold; the skew swaps of r20 act
-  after routing instead (r17 record).
+- The clean rebuild's top misses setup (r19, commit 2316917): sign-off
+  reads -3.4 ps at SS on 7 endpoints from `m_axis_tready` to the drain,
+  flat timing -9.0 ps. The Vt ECO stage's setup section (r19's third
+  pass) had read them at +4.4 ps: its SDC picks the port budgets'
+  reference pin for the core flops' mean when it is read, and the stage's
+  own clock swaps moved that mean. The next version reads the SDC (and
+  the SPEF) again after each group of swaps; it is in the working files
+  of this session's last trial only and is not committed (see the r19
+  record). signoff/pending lists the miss.
+- DR-9's budget for the top's own sinks (35 ps from the tiles' mean) is
+  not met: r19 has 7,588 of 8,466 flops and SRAM pins within it of the
+  tiles' mean of 532.0 ps, the rest from 40.0 ps before it to 54.4 ps
+  after (r20 8,122, r17 7,591). Flat skew passes (r19 94.4 ps, r20
+  94.5 ps; r17 108.5 ps).
+- The skew plan (`4_2_skew`) still applies r16's plan to whatever tree
+  the clock stage builds: on r19's tree its sites were all there and its
+  chains came within 10 ps of the plan, but the tree was another one.
+  The skew swaps after routing now do the balancing that counts; a plan
+  from a later tree was not made.
+- r18's second plan (not adopted) put one SRAM clock pin at 632.3 ps: the
+  detailed router took two clock nets on detours that their global route
+  did not have (`clknet_5_16_0_clk_regs` 175 to 295 um, 33 to 60 ps to
+  its leaves), so a plan made before routing can't hold (r17 record).
+- The top's global placement did not repeat itself in r19 (same inputs,
+  script and threads as r16, whose placement was r12's byte for byte),
+  so a clean rebuild can give another tree and other timing.
 - The flat figures move with small changes of the inputs: r15, the same
   flow on the same placement with a tile whose views differ by about
   0.1 ps, read insertion 623.3 ps and FF hold -4.1 ps. The port section's
