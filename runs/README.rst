@@ -200,3 +200,13 @@ stage was not reached.
      - 0
      - 0
      - 8,055 in cells, 77,978 in tiles and macros at the top (sign-off figures)
+   * - `r19 <r19_clean_rebuild.rst>`_
+     - a02af49 to the top's route, then 314c84a and 2316917
+     - both, W = 5
+     - clean clone to GDS by ``make signoff``, full sign-off at both levels (tile SIGNOFF PASS, top SIGNOFF FAIL on setup); flat skew 94.4 ps
+     - -3.4 (SS, top); +65.8 (SS, tile)
+     - -12.1 (top)
+     - +3.5 (FF), +18.4 (SS) at the top; +9.5 (FF) in the tile
+     - 0
+     - 0
+     - 8,076 in cells, 77,978 in tiles and macros at the top; 4,996 in the tile (sign-off figures)

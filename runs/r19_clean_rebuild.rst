@@ -2,12 +2,12 @@ r19: both levels from a clean clone, with the skew swaps
 ========================================================
 
 r19 is the second rebuild of both levels from a clean clone
-(``/work/clean``-style scratch clone, ``build/`` a fresh folder), with
+(a scratch clone, ``build/`` linked to a fresh folder), with
 ``make signoff SIGNOFF_JOBS=12``. It ran in three passes in the same
 clone, because the skew swaps were written and tried (r20) while its
 first pass was building:
 
-1. commit a02af49 (r17's flow), 09:04 to 13:05: the tile, and the top
+1. commit a02af49 (r17's flow), about four hours: the tile, and the top
    from synthesis to detailed routing;
 2. the clone moved to commit 314c84a (skew swaps in the Vt ECO stage,
    and ``make signoff``'s side-by-side steps), and ``make signoff`` ran
@@ -89,7 +89,14 @@ the same 16 and 5 swaps before the pass.
 
 Own checks (``build/signoff/checks.summary``):
 
-OWNCHECKS
+18 of 19 pass: the floorplan checks placed and routed at both levels and
+their bad cases, the bump plan, the scan shift at both levels and its bad
+case, the scan-in cone and its bad case, the reset simulation and its bad
+case, the tile bench and its bad case, the state read to write-back bound
+and its bad case, and flat timing's bad cases. ``check-flat-timing``
+fails, on setup at SS only (below). The third pass of ``make signoff``
+took 4,070 s, the tile's sign-off beside the top's Vt ECO, final and GDS
+stages and the own checks beside the top's sign-off; it exited with 2.
 
 Flat timing at SS, functional mode: skew **94.4 ps** (492.0 to 586.4 ps,
 mean 531.4 ps; limit 100 ps), insertion 586.4 ps at
@@ -106,7 +113,23 @@ Sign-off (``build/signoff/*``, from ``make signoff``)
 
 Tile: **SIGNOFF PASS, 26 checks** (the tile is r16's, byte for byte).
 
-Top: TOPSIGNOFF
+**SIGNOFF FAIL, 28 checks pass, slack fails** (2,221 s of drc at 12
+jobs, beside the own checks):
+
+* slack 35 of 36: setup **-3.4 ps** at SS in the functional mode, 7 of
+  22,309 endpoints, 12.1 ps in all, the worst ``m_axis_tready`` to
+  ``u_drain.read_column[0]``; setup +85.9 ps at TT and +137.1 ps at FF;
+  hold +18.4 ps at SS, +19.4 ps at TT, +3.5 ps at FF;
+* clocks 16 of 16: port skew 41.0 ps at SS, 43.4 ps at TT, 46.5 ps at FF
+  (``u_drain.r[58]``, against 50 ps); clock slew 32.2 ps at TT;
+* ir: VDD 1.95%, VSS 2.20% (limit 2.5%); power 318.5 mW at TT;
+* 44,967 cells at the top (SLVT 2.6%), coverage 93.3% of lines and
+  94.0% of branches; drc, lvs, levels, equiv, gatesim, mutants and the
+  rest pass.
+
+The run read signoff/pending of commit 2316917, which had no row for
+setup, hence FAIL rather than OPEN; the rows for this miss were added
+after it.
 
 Why the stage and sign-off disagree
 -----------------------------------

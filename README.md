@@ -97,7 +97,10 @@ Closed:
 - The RTL of both levels at full size, built at W = 5 (r01).
 - `make signoff` from a clean clone (r16, commit 7cce67e): both levels
   to GDS, SIGNOFF PASS at both (tile 26 checks, top 29), and every own
-  check but flat timing's skew item passes.
+  check but flat timing's skew item passes. r19 did the same with the
+  current flow (three passes in one clone, 2316917 at the end): the tile
+  signs off again, byte for byte r16's; the top does not (setup, see
+  Open), and 18 of the 19 own checks pass (flat timing fails on setup).
 - `pkx_tile`: routed to GDS and signed off (r08, r10, and again in r16
   after the rebuild), with coverage at 100% of the counted lines and
   branches.
