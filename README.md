@@ -126,7 +126,10 @@ Closed:
   port registers stay near the core flops' mean, setup and hold keep
   their floors, and hold at the flops fed straight from a tile keeps
   15 ps. On r17's route: 11 swaps, flat skew 108.5 to 94.5 ps, port
-  skew 39.9 to 28.5 ps at SS, flat FF hold +4.2 ps, SIGNOFF PASS.
+  skew 39.9 to 28.5 ps at SS, flat FF hold +4.2 ps, SIGNOFF PASS. A
+  setup section then delays the capture clocks of setup misses (r19:
+  11 swaps, -17.0 to +4.4 ps in the stage's reading, which sign-off did
+  not confirm; see Open).
 - Port skew and clock slew (r15, r16): the clock stage's port section
   judges its taps on global-route parasitics over the 622 port registers
   that sign-off counts, then moves the registers still more than 25 ps
@@ -156,10 +159,11 @@ Open:
   flat timing -9.0 ps. The Vt ECO stage's setup section (r19's third
   pass) had read them at +4.4 ps: its SDC picks the port budgets'
   reference pin for the core flops' mean when it is read, and the stage's
-  own clock swaps moved that mean. The next version reads the SDC (and
-  the SPEF) again after each group of swaps; it is in the working files
-  of this session's last trial only and is not committed (see the r19
-  record). signoff/pending lists the miss.
+  own clock swaps moved that mean. A trial that read the SDC and the
+  SPEF again after each group of swaps (not committed) read -24.9 ps
+  after the skew section and ended at -0.1 ps, so the setup section has
+  to read the SDC after each swap, or aim above its target by the mean's
+  move (r19 record). signoff/pending lists both misses.
 - DR-9's budget for the top's own sinks (35 ps from the tiles' mean) is
   not met: r19 has 7,588 of 8,466 flops and SRAM pins within it of the
   tiles' mean of 532.0 ps, the rest from 40.0 ps before it to 54.4 ps
