@@ -20,3 +20,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: a 2:1 die at 58% utilization (127.66 x 65.07 um).
+[[goal]]
+figure = "die_area_um2"
+max = 8307

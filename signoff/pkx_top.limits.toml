@@ -83,3 +83,10 @@ min = 32
 [[goal]]
 figure = "bench_drain_cycles"
 max = 256
+
+# Outline at RTL freeze: 604.15 x 242.46 um, with room for the three
+# channels between tile columns to widen to the 12 um that the
+# requirements allow (609.70 x 242.46 um).
+[[goal]]
+figure = "die_area_um2"
+max = 147830
