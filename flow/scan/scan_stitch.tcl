@@ -124,6 +124,11 @@ proc scan::output_net {block flop} {
   return $net
 }
 
+proc scan::by_id {objects} {
+  set keyed [lmap object $objects { list [$object getId] $object }]
+  return [lmap entry [lsort -integer -unique -index 0 $keyed] { lindex $entry 1 }]
+}
+
 proc scan::remove_if_unloaded {inst} {
   foreach iterm [$inst getITerms] {
     if {![$iterm isOutputSignal]} continue
@@ -267,13 +272,15 @@ proc scan::stitch_chains {chain_count max_length buffer_cell order_file {in_port
   }
 
   # OLD TIES
-  foreach net [lsort -unique $tie_nets] {
-    if {$net eq "NULL"} continue
+  # Ties are removed in the order of their database ids. Sorted as object
+  # handles, whose text is a memory address, the order changed from run to
+  # run, and with it the slots that later instances took in the database.
+  foreach net [scan::by_id [lsearch -all -inline -not -exact $tie_nets NULL]] {
     set driver [scan::driver_of $net]
     if {$driver ne "" && ![scan::is_port $driver]} { lappend ties [$driver getInst] }
   }
   set removed 0
-  foreach tie [lsort -unique $ties] {
+  foreach tie [scan::by_id $ties] {
     if {[llength [scan::signal_inputs $tie]]} continue
     incr removed [scan::remove_if_unloaded $tie]
   }
