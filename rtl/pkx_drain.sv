@@ -68,6 +68,8 @@ module pkx_drain
     logic                       return_clean;
     logic                       return_last;
     logic [SPINE_COLUMNS-1:0]   return_served;
+    // OUTPUT
+    logic [BEAT_BITS-1:0]       tdata;
     // PACKER
     logic [POINTER_BITS-1:0]    write_pointer;
     logic [POINTER_BITS-1:0]    read_pointer;
@@ -86,7 +88,6 @@ module pkx_drain
   beat_t [DRAIN_FIFO_DEPTH-1:0] entry;
   logic [DRAIN_FIFO_DEPTH-1:0] entry_write;
   beat_t head;
-  logic [BEAT_BITS-1:0] output_data;
   logic output_load;
 
   always_comb begin
@@ -138,7 +139,10 @@ module pkx_drain
     end
 
     // ISSUE
-    issue = r.ready && !r.beat[BEAT_COUNT_BITS-1] && (r.credits < CREDIT_BITS'(DRAIN_CREDITS) || transfer);
+    // The credit check leaves m_axis_tready out, so that the port reaches
+    // only the output stage (the credits cover the round trip with one to
+    // spare, see pkx_top_pkg).
+    issue = r.ready && !r.beat[BEAT_COUNT_BITS-1] && r.credits < CREDIT_BITS'(DRAIN_CREDITS);
     column = '0;
     column[r.beat[1:0]] = 1'b1;
     v.read_column = issue ? column : '0;
@@ -187,6 +191,7 @@ module pkx_drain
     output_load = r.count != '0 && (!r.tvalid || m_axis_tready);
     head = entry[r.read_pointer];
     if (output_load) begin
+      v.tdata = head.data;
       v.tlast = head.last;
       v.tuser = head.user;
       v.read_pointer = r.read_pointer == POINTER_BITS'(DRAIN_FIFO_DEPTH - 1) ? '0 : r.read_pointer + 1'b1;
@@ -240,23 +245,11 @@ module pkx_drain
     );
   end
 
-  // OUTPUT DATA
-  pkx_gated_register #(
-    .WIDTH (BEAT_BITS)
-  ) u_output (
-    .clk     (clk),
-    .rst_n   (core_rst_n),
-    .scan_en (scan_en),
-    .enable  (output_load),
-    .d       (head.data),
-    .q       (output_data)
-  );
-
   // OUTPUTS
   assign read_column = r.read_column;
   assign read_group = r.read_group;
   assign m_axis_tvalid = r.tvalid;
-  assign m_axis_tdata = output_data;
+  assign m_axis_tdata = r.tdata;
   assign m_axis_tlast = r.tlast;
   assign m_axis_tuser = r.tuser;
   assign drop_count = r.drop_count;

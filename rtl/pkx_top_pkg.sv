@@ -33,9 +33,11 @@ package pkx_top_pkg;
   localparam int STATE_MACRO_BITS = 64;
 
   // DRAIN
-  // Beats issued and not yet sent. Six covers the read round trip, so a packet
-  // streams at one beat a cycle with m_axis_tready high.
-  localparam int DRAIN_CREDITS = 6;
+  // Beats issued and not yet sent. A beat holds its credit for six cycles,
+  // from issue to transfer, and the seventh lets a packet stream at one beat
+  // a cycle with m_axis_tready high although the issue does not look at the
+  // transfer of the same cycle.
+  localparam int DRAIN_CREDITS = 7;
   localparam int DRAIN_FIFO_DEPTH = DRAIN_CREDITS - 1;
   localparam int BEAT_COUNT_BITS = 9;
 
