@@ -70,13 +70,19 @@ scan::replace_flops $scan_enable $pkx::tie_low
 # only their ends at the die edge take cells, for the port buffers. Rows
 # are cut around the macros first, and those inside a keep-out are removed,
 # so that neither taps nor logic land there.
+# The north end of the middle channel holds the AXI4-Lite port, whose
+# flops, port buffers, hold cells and clock delay buffers overfilled a
+# zone of port_zone (r13, r17, r19: DPL-0036 at the first legalization
+# after global route), so it takes register_port_zone.
 set port_zone [snap_up $port_zone $y_grid]
+set register_port_zone [snap_up $register_port_zone $y_grid]
 set keepouts {}
 for {set column 0} {$column < 3} {incr column} {
   set x0 [expr {[lindex $column_x $column] + $tile_width}]
   set x1 [lindex $column_x [expr {$column + 1}]]
+  set north_zone [expr {$column == 1 ? $register_port_zone : $port_zone}]
   foreach {y0 y1} [list [expr {$margin_y + $port_zone}] $spine_bottom \
-                        $spine_top [expr {$die_height - $margin_y - $port_zone}]] {
+                        $spine_top [expr {$die_height - $margin_y - $north_zone}]] {
     set keepout [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
     odb::dbBlockage_create $block {*}$keepout
     lappend keepouts $keepout

@@ -29,6 +29,7 @@ set spine_height 110.0              ;# between the tile rows
 set state_band 8.0                  ;# spine registers between a tile's pins and its state macros
 set macro_halo 2.0
 set port_zone 8.0                   ;# channel ends that take port buffers
+set register_port_zone 20.0         ;# the middle channel's north end, AXI4-Lite port
 
 # PINS
 set pin_sides {pix_* west m_axis_* east s_axil_* north clk north rst_n north scan_* south}
