@@ -46,7 +46,7 @@ set skew_setup_floor_ps 5.0
 set skew_hold_floor_ps -8.0
 set skew_tile_hold_ps 15.0
 set skew_max_swaps 120
-set skew_setup_target_ps 2.0
+set skew_setup_target_ps 10.0
 set skew_setup_rounds 6
 set skew_port_exclude {clk s_axil_* scan_en}
 
@@ -308,8 +308,19 @@ proc pkx::skew_try {cell master sink direction earliest} {
   } elseif {[set hold [pkx::skew_path_wns min]] < $skew_hold_cap} {
     set reason [format "hold %.1f ps" $hold]
   }
+  # The bounds are read once more from the budgets' new references.
+  set reread [expr {$reason eq ""}]
+  if {$reread} {
+    pkx::read_budgets
+    if {[set setup [pkx::skew_path_wns max]] < $skew_setup_cap} {
+      set reason [format "setup %.1f ps from the new references" $setup]
+    } elseif {[set hold [pkx::skew_path_wns min]] < $skew_hold_cap} {
+      set reason [format "hold %.1f ps from the new references" $hold]
+    }
+  }
   if {$reason ne ""} {
     replace_cell $inst $old
+    if {$reread} { pkx::read_budgets }
     foreach name $names { lassign $saved($name) skew_low($name) skew_high($name) }
     puts [format "skew swaps: %s %s to %s refused (%s)" $cell $old $master $reason]
     return 0
@@ -417,8 +428,20 @@ proc pkx::skew_try_setup {cell master end_pin} {
   } elseif {[set hold [pkx::skew_path_wns min]] < $skew_hold_cap} {
     set reason [format "hold %.1f ps" $hold]
   }
+  set reread [expr {$reason eq ""}]
+  if {$reread} {
+    pkx::read_budgets
+    if {[set slack_after [get_property [get_pins $end_name] slack_max]] <= $slack_before + 0.5} {
+      set reason [format "setup at the endpoint %.1f ps from the new references" $slack_after]
+    } elseif {[set setup [pkx::skew_path_wns max]] < $wns_before - 0.05} {
+      set reason [format "setup %.1f ps from the new references" $setup]
+    } elseif {[set hold [pkx::skew_path_wns min]] < $skew_hold_cap} {
+      set reason [format "hold %.1f ps from the new references" $hold]
+    }
+  }
   if {$reason ne ""} {
     replace_cell $inst $old
+    if {$reread} { pkx::read_budgets }
     foreach name $names { lassign $saved($name) skew_low($name) skew_high($name) }
     puts [format "skew swaps: setup at %s: %s %s to %s refused (%s)" $end_name $cell $old $master $reason]
     return 0

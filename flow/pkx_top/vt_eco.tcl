@@ -15,9 +15,9 @@ source flow/pkx_top/setup.tcl
 # misses are mended the same way the other way round: a cell on the path
 # of an endpoint under vt_setup_target_ps takes the next faster flavour
 # (RVT to LVT, LVT to SLVT) where hold through it keeps vt_hold_target_ps.
-set vt_hold_target_ps 3.0
+set vt_hold_target_ps 5.0
 set vt_setup_floor_ps 15.0
-set vt_setup_target_ps 2.0
+set vt_setup_target_ps 10.0
 set vt_rounds 6
 
 # EXTRACTION
@@ -60,6 +60,25 @@ foreach corner $corners { read_spef -corner $corner $spef }
 # register as their reference pin (see the SDC).
 set ::env(PKX_REGISTER_HOLD_MARGIN) $register_hold_margin_ps
 pkx::read_tree_constraints $sdc $scan_enable
+
+# BUDGET REFERENCES
+# The port budgets count from the register that the SDC's at_mean_arrival
+# picks as nearest the clock's mean arrival when the SDC is read. A clock
+# swap below that register moves every budget with it, so the SDC is read
+# again after each clock swap: on r19 a session that read it once judged
+# setup +4.4 ps where sign-off, from its own reading, found -3.4 ps. The
+# swaps change no wire, so the parasitics stay as read.
+proc pkx::read_budgets {} {
+  global sdc scan_enable
+  array unset ::clock_arrival::chosen
+  pkx::read_tree_constraints $sdc $scan_enable
+}
+proc pkx::budget_references {} {
+  set names {}
+  foreach key [lsort [array names ::clock_arrival::chosen]] { lappend names [lindex [split $key ,] 1] }
+  return $names
+}
+set references_before [pkx::budget_references]
 pkx::timing_summary $pkx::reports/5_2_vt.before.rpt
 set hold_before [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set setup_before [sta::time_sta_ui [sta::worst_slack_cmd max]]
@@ -251,6 +270,7 @@ proc pkx::path_wns {side} {
   }
   return $worst
 }
+pkx::read_budgets
 set setup_after [pkx::path_wns max]
 set hold_after [pkx::path_wns min]
 report_checks -path_delay min -group_path_count 10 -format end > $pkx::reports/5_2_vt.after_paths.rpt
@@ -270,6 +290,8 @@ puts $handle [format "hold_wns_ps %.1f" $hold_after]
 puts $handle [format "setup_wns_ps %.1f" $setup_after]
 puts $handle "hold_endpoints_below_zero $hold_remaining"
 puts $handle "setup_endpoints_below_zero $setup_remaining"
+puts $handle "budget_references_before $references_before"
+puts $handle "budget_references [pkx::budget_references]"
 puts $handle "slew_swaps $slew_fixed"
 puts $handle "slew_pins_left [llength [pkx::slew_pins]]"
 foreach line $skew_summary { puts $handle $line }
