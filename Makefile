@@ -282,7 +282,7 @@ SIGNOFF_JOBS ?= 8
 SIGNOFF_TILE_JOBS ?= 4
 SIGNOFF_SUMMARY := $(BUILD)/signoff_summary.txt
 OWN_CHECKS := tile-check-floorplan check-floorplan-fails check-floorplan-top check-floorplan-top-fails \
-  check-floorplan-routed top-bumps-check check-flat-timing check-flat-timing-fails \
+  check-floorplan-routed top-bumps-check top-bumps-check-fails check-flat-timing check-flat-timing-fails \
   check-scan-tile check-scan-top check-scan-fails check-scan-in-cone check-scan-in-cone-fails \
   check-reset check-reset-fails check-tile-bench check-tile-bench-fails \
   check-state-latency check-state-latency-fails

@@ -195,6 +195,20 @@ $(TOP_DIR)/bumps.toml: $(TOP_DIR)/2_pdn.odb flow/pkx_top/bumps.tcl
 top-bumps: $(TOP_DIR)/bumps.toml
 	cp $< $(TOP_BUMPS)
 
+define bumps_compare
+cmp -s $(1) $(2) || { echo "$(2) differs from the grid's feed points, run make top-bumps"; exit 1; }; \
+	echo "$(2) matches the grid"
+endef
+
 top-bumps-check: $(TOP_DIR)/bumps.toml
-	@cmp -s $< $(TOP_BUMPS) || { echo "$(TOP_BUMPS) differs from the grid's feed points, run make top-bumps"; exit 1; }
-	@echo "$(TOP_BUMPS) matches the grid"
+	@$(call bumps_compare,$<,$(TOP_BUMPS))
+
+# The bad case: the committed feed points with the first VDD bump moved by
+# one strap pitch (6 um), which the comparison must refuse.
+.PHONY: top-bumps-check-fails
+top-bumps-check-fails: $(TOP_DIR)/bumps.toml
+	@sed '0,/"M9", 29.296, 25.000/s//"M9", 35.296, 25.000/' $(TOP_BUMPS) > $(TOP_DIR)/reports/bumps_moved.toml
+	@! cmp -s $(TOP_BUMPS) $(TOP_DIR)/reports/bumps_moved.toml || { echo "the bad case did not change the feed points"; exit 1; }
+	@if ( $(call bumps_compare,$<,$(TOP_DIR)/reports/bumps_moved.toml) ); then \
+	  echo "top-bumps-check-fails: the moved bump was accepted"; exit 1; \
+	else echo "top-bumps-check-fails: the moved bump was refused, as it must be"; fi
