@@ -29,7 +29,7 @@ $(eval $(call content_stamp,$(TOP_DIR)/stamps/groute.md5,flow/pkx_top/groute.tcl
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/route.md5,flow/lib/route.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/final.md5,flow/lib/final.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/eco.md5,flow/pkx_top/eco.tcl flow/pkx_top/hold_cells.tcl))
-$(eval $(call content_stamp,$(TOP_DIR)/stamps/vt_eco.md5,flow/pkx_top/vt_eco.tcl flow/pkx_top/skew_eco.tcl flow/pkx_top/clock_sinks.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/vt_eco.md5,flow/pkx_top/vt_eco.tcl flow/pkx_top/skew_eco.tcl flow/pkx_top/clock_sinks.tcl flow/pkx_top/vt_reading.tcl))
 
 $(TOP_DIR)/stamps/views.md5: | $(TILE_VIEWS)
 

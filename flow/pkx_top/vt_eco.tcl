@@ -280,6 +280,27 @@ set setup_remaining [llength [find_timing_paths -path_delay max -group_path_coun
 
 pkx::save_stage 5_2_vt
 
+# SIGN-OFF READINGS
+# The figures that sign-off will read come from sessions of one corner
+# and one mode each (flow/pkx_top/vt_reading.tcl), side by side.
+set readings {}
+foreach mode {func shift} {
+  foreach corner $corners {
+    set out $pkx::reports/5_2_vt.reading_${mode}_$corner.rpt
+    file delete $out
+    set log $pkx::block_dir/logs/5_2_vt.reading_${mode}_$corner.log
+    lappend readings "$mode $corner" $out [open "|env VT_READING_MODE=$mode VT_READING_CORNER=$corner VT_READING_SPEF=$spef VT_READING_OUT=$out openroad -no_init -no_splash -exit -threads 1 flow/pkx_top/vt_reading.tcl >& $log" r]
+  }
+}
+set reading_lines {}
+foreach {corner out channel} $readings {
+  if {[catch {close $channel} result]} { pkx::fail "reading at $corner: $result (see its log)" }
+  if {![file exists $out]} { pkx::fail "reading at $corner wrote no $out" }
+  set handle [open $out]
+  lappend reading_lines {*}[split [string trim [read $handle]] \n]
+  close $handle
+}
+
 set handle [open $pkx::reports/5_2_vt.rpt w]
 puts $handle "stage 5_2_vt"
 puts $handle "cells_swapped [llength $swaps]"
@@ -292,6 +313,7 @@ puts $handle "hold_endpoints_below_zero $hold_remaining"
 puts $handle "setup_endpoints_below_zero $setup_remaining"
 puts $handle "budget_references_before $references_before"
 puts $handle "budget_references [pkx::budget_references]"
+foreach line $reading_lines { puts $handle $line }
 puts $handle "slew_swaps $slew_fixed"
 puts $handle "slew_pins_left [llength [pkx::slew_pins]]"
 foreach line $skew_summary { puts $handle $line }
