@@ -285,7 +285,8 @@ OWN_CHECKS := tile-check-floorplan check-floorplan-fails check-floorplan-top che
   check-floorplan-routed top-bumps-check top-bumps-check-fails check-flat-timing check-flat-timing-fails \
   check-scan-tile check-scan-top check-scan-fails check-scan-in-cone check-scan-in-cone-fails \
   check-reset check-reset-fails check-tile-bench check-tile-bench-fails \
-  check-state-latency check-state-latency-fails
+  check-state-latency check-state-latency-fails check-clock-gates check-clock-gates-fails \
+  check-reciprocal-sweep check-reciprocal-sweep-fails
 
 # One level's sign-off run into its log, and its verdict line.
 signoff_level = $(SIGNOFF) signoff/$(1).toml --record -j $(2) > $(BUILD)/signoff/$(1).log 2>&1 || true; \

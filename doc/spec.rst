@@ -345,8 +345,42 @@ Clock gating and scan
 Clock gates are instantiated through one wrapper around the ASAP7 ICG cell.
 Its test enable is ``scan_en``, and it enables the clock while its domain's
 reset is asserted, so that every gated register sees the reset. We gate each
-lane's pipeline, the line-buffer read and window registers, the drain and
-packer, and the AXI4-Lite register file.
+lane's pipeline, the line-buffer read and window registers, the drain's
+skid entries, and the AXI4-Lite register file. The drain's output data
+register loads through a multiplexer on the ungated clock instead, so that
+its clock pin stands with the core flops that the stream budget counts
+from.
+
+Each gate passes the edges that the table gives, every edge while its
+domain's reset is asserted and every edge while ``scan_en`` is high. It
+blocks every other edge. A lane out of reset with no window at its input
+and every stage flag clear therefore receives no edge, and a line buffer's
+read data register loads only at the end of the cycle after a read.
+
+=======================  ================  ==================================
+gated registers          enable            the gate passes the edge that ends
+=======================  ================  ==================================
+lane pipeline, one gate  lane input and    a cycle with a window at the lane
+a lane                   stage flags       input or a live window in any of
+                                           the 14 stages
+line-buffer read data    ``read_pending``  the cycle after a read of the
+                                           macro made out of reset
+spine row held           ``beat_valid``    a cycle with an accepted beat
+spine current row        ``row_valid``     the cycle after an accepted beat
+spine window, north and  ``window_valid``  the cycle after the feeder issues
+south                                      a window
+drain skid entry         ``entry_write``   a cycle in which a beat is written
+                                           into that entry
+LIMITS                   ``limits_write``  a cycle of an AXI4-Lite write of
+                                           LIMITS
+=======================  ================  ==================================
+
+At the lanes and the line buffers a wrong edge does not show at the ports.
+An extra edge reloads only stages that no flag marks live, or the word that
+the macro already holds, and a lane that misses its edges in reset while
+idle keeps only stage data that no flag marks. The rule is therefore
+checked inside the design on every run of both testbenches
+(``make check-clock-gates``).
 
 The SRAMs sit behind wrappers. Our own behavioural models of
 ``fakeram7_64x256`` and of the 1R1W ``fakeregfile_64x64`` have the LEF's
