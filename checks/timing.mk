@@ -64,3 +64,32 @@ check-flat-timing-fails: | $(LIBS)
 	       echo "flat timing failed, but not on the top's parasitics"; exit 1; }
 	@grep '^FAIL' $(FLAT_DIR)/flat_timing_swapped_spef.log
 	@echo "flat timing refuses the tile's SPEF as the top's as expected"
+
+# SPINE TO TILE PATHS
+# Every path between a spine register and a tile pin, flat, with the
+# worst setup and hold slack through each tile pin at every corner and
+# mode, the budget that each pin takes against the tile's own, and the
+# spread of the top's clk sinks about the tiles' mean (DR-9). A report,
+# read as the flat check reads its inputs: a missing netlist or SPEF
+# fails it.
+SPINE_SESSIONS ?= func_SS func_TT func_FF shift_SS shift_TT shift_FF
+SPINE_JOBS ?= 1
+SPINE_REPORT := $(FLAT_DIR)/spine_paths
+SPINE_TARGETS := $(addprefix spine-paths-,$(SPINE_SESSIONS))
+.PHONY: spine-paths $(SPINE_TARGETS)
+
+$(SPINE_TARGETS): spine-paths-%: | $(LIBS)
+	@mkdir -p $(FLAT_DIR)
+	@start=$$(date +%s); \
+	$(FLAT_FILES) SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) FLAT_CORNER=$(word 2,$(subst _, ,$*)) SPINE_REPORT=$(SPINE_REPORT) \
+	  sta -no_init -exit -threads $(FLAT_THREADS) checks/spine_paths.tcl > $(FLAT_DIR)/spine_paths_$*.log 2>&1 \
+	  || { grep -E $(FLAT_LINES) $(FLAT_DIR)/spine_paths_$*.log; exit 1; }; \
+	grep -E $(FLAT_LINES) $(FLAT_DIR)/spine_paths_$*.log; \
+	echo "spine paths $* took $$(( $$(date +%s) - start )) s"
+
+spine-paths:
+	@rm -rf $(SPINE_REPORT)
+	@$(MAKE) --no-print-directory -j $(SPINE_JOBS) $(SPINE_TARGETS)
+	@SPINE_RUNS="$(SPINE_SESSIONS)" SPINE_REPORT=$(SPINE_REPORT) sta -no_init -exit checks/spine_paths.tcl > $(FLAT_DIR)/spine_paths.log 2>&1 \
+	  || { tail -n 20 $(FLAT_DIR)/spine_paths.log; exit 1; }
+	@cat $(SPINE_REPORT).txt
