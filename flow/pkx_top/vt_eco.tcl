@@ -289,7 +289,7 @@ foreach mode {func shift} {
     set out $pkx::reports/5_2_vt.reading_${mode}_$corner.rpt
     file delete $out
     set log $pkx::block_dir/logs/5_2_vt.reading_${mode}_$corner.log
-    lappend readings "$mode $corner" $out [open "|env VT_READING_MODE=$mode VT_READING_CORNER=$corner VT_READING_SPEF=$spef VT_READING_OUT=$out openroad -no_init -no_splash -exit -threads 1 flow/pkx_top/vt_reading.tcl >& $log" r]
+    lappend readings "$mode $corner" $out [open "|env VT_READING_MODE=$mode VT_READING_CORNER=$corner VT_READING_SPEF=$spef VT_READING_OUT=$out openroad -no_init -no_splash -exit -threads 1 flow/pkx_top/vt_reading.tcl >& $log" w]
   }
 }
 set reading_lines {}

@@ -32,6 +32,17 @@ set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 pkx::read_constraints $sdc
 
+# The kit's clock gates time CLK to GCLK under conditions on SE, and with
+# scan_en held high OpenSTA finds no arrival at any gated clock, so that
+# every gated flop drops out of the shift mode; sign-off reads its own
+# copy of the libraries without those conditions. The gates' SE pins are
+# held low in the shift mode, which leaves the clock arcs as in the
+# functional mode.
+if {$mode eq "shift"} {
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+}
+
 proc pkx::reading_wns {side} {
   set worst ""
   foreach path_end [find_timing_paths -path_delay $side -group_path_count 1 -endpoint_path_count 1] {
