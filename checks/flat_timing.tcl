@@ -237,6 +237,17 @@ foreach file [concat [list $sdc] $extra_sdc] {
 if {![llength [all_clocks]]} { stop "$sdc creates no clock" }
 set_propagated_clock [all_clocks]
 
+# The kit's clock gates time CLK to GCLK under conditions on SE, so with
+# scan_en held high no gated flop gets a clock arrival and every one of
+# them drops out of the shift mode's checks (r19: shift-mode hold +35.7
+# ps at SS here, +17.9 ps with the gates' SE pins held low, as sign-off
+# reads its own copy of the libraries without the conditions).
+if {$mode eq "shift"} {
+  set gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
+  if {![llength $gates]} { stop "shift: no clock gate found" }
+  set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+}
+
 # A register that no clock reaches would drop out of every check.
 set unclocked {}
 foreach pin [all_registers -clock_pins] {
