@@ -1,24 +1,195 @@
 Integration notes
 =================
 
+.. |top_run| replace:: r17
+.. |tile_run| replace:: r16
+
 These notes are for the team that places ``pkx_top`` in the vision
-processor. The ports are listed in the interface notes.
+processor. ``pkx_top`` is delivered as a hard block that holds eight copies
+of ``pkx_tile`` and 21 SRAM macros. The chip integrates ``pkx_top`` alone.
+The tile's views come with it for the GDS merge, LVS and timing of the
+top's netlist. The ports are listed in the interface notes.
+
+The views below come from run |top_run| for the top and run |tile_run| for
+the tile. ``make handoff`` writes them into ``build/handoff/pkx_top`` and
+``build/handoff/pkx_tile`` from the routed databases that ``make signoff``
+leaves, and never rebuilds a stage. ``build/handoff/manifest.tsv`` gives
+the size and checksum of every file and the checksum of the database it
+came from. On |top_run| the whole target took 397 s at three sessions of
+one thread.
+
+Views
+-----
+
+Each level has the same set of files, named after the level (``pkx_top``
+below).
+
+========================  ====================================  ==========================
+file                      contents                              corners and modes
+========================  ====================================  ==========================
+``pkx_top.gds``           layout, the tiles merged in           
+``pkx_top.lef``           abstract: pins, VDD and VSS on M9,
+                          M1 to M9 blocked over the outline
+``pkx_top_SS.lib``        timing model for setup                SS, TT, FF; functional
+``pkx_top_SS_early.lib``  timing model for hold                 SS, TT, FF; functional
+``pkx_top_lvs.v``         netlist with taps, fill, decap cells
+                          and supply connections
+``pkx_top_sim.v``         netlist for simulation, logic cells
+                          only
+``pkx_top.spef``          parasitics of the routed layout       one file for SS, TT, FF
+``pkx_top_func_SS.sdc``   constraints as sign-off read them     SS, TT, FF; functional and
+                                                                shift
+========================  ====================================  ==========================
+
+Sizes on |top_run|: GDS 132 MB, SPEF 91 MB, LVS netlist 20.5 MB,
+simulation netlist 5.9 MB, LEF 144 kB, each Liberty file 661 kB and each
+SDC about 380 kB. The tile's files are 41 MB, 46 MB, 6.8 MB, 3.9 MB,
+78 kB, 364 kB and 220 kB.
+
+Notes on the views:
+
+* The SRAMs have no layout of their own in the kit, so their cells in the
+  GDS are empty. Their LEF, Liberty and our behavioural models
+  (``rtl/sim``) stand in for them.
+* The top's netlists instantiate ``pkx_tile``, whose netlists are in the
+  tile's folder. The simulation netlists of both levels link with the kit's
+  cells and the two SRAM views and nothing else (317,196 leaf cells).
+* The kit has one set of extraction rules (``rcx_patterns.rules`` has a
+  single corner), so one SPEF serves every corner. Sign-off extracts once
+  as well, and its SS, TT and FF files are equal to ``pkx_top.spef`` but
+  for the date line.
+* Each SDC is the committed one (``constraints/pkx_top.sdc``) as read on
+  the routed database at that corner and mode, and written back with
+  ``write_sdc``. Every port budget then has a plain ``-reference_pin``, the
+  register clock pin nearest the mean clock arrival, so that the file needs
+  neither the sign-off helper nor a clock tree. Times are in ps and loads
+  in fF, as a ``set_units`` line states. All twelve files of |top_run| and
+  |tile_run| are equal to sign-off's own copies scaled from ns, line for
+  line but for the order of four derate lines at TT and FF. These files
+  are for timing the top's netlist and SPEF, with the tile's models, and
+  do not apply to the timing model, which has no inner pins.
+
+Timing models
+~~~~~~~~~~~~~
+
+The models are written by ``write_timing_model`` in the functional mode,
+one OpenROAD session for each corner with only that corner's libraries
+(and the tile's model of that corner) loaded. With several corners in one
+session, the fast model would get the slow corner's clock-to-output. The
+SDC is read without its input driver and output load, which the tool would
+otherwise count into the arcs. Two more changes make the models agree with
+the routed block at every port:
+
+* ``write_timing_model`` sets the SDC's derates aside. Every setup and hold
+  value is therefore written again from the derated paths, so that the
+  checks hold the block's 5% OCV. At SS this adds up to 55.7 ps of setup
+  and 43.6 ps of hold at the top's inputs.
+* The tool keeps only the late clock-to-output of each output, the slowest
+  path with the largest pin capacitances. The early model moves each
+  clock-to-output table by the difference to the earliest path, up to
+  36.7 ps at SS (``m_axis_tvalid``).
+
+At the level above, read the model of each corner with
+``read_liberty -max`` and its early model with ``read_liberty -min`` (in
+PrimeTime, ``set_min_library``). Derate the model's delay arcs with the
+chip's cell and net derates, and give its check arcs none
+(no ``-cell_check``), since they hold the block's derates already.
+
+* The model's checks hold for an ideal transition at the input pin. With a
+  ``BUFx4_ASAP7_75t_R`` driver on every data input, setup slack falls by up
+  to 11.4 ps at SS, 7.6 ps at TT and 5.1 ps at FF (``pix_data[189]``), and
+  hold slack does not fall.
+* VDD and VSS are input pins without timing in the models.
+* The shift mode has no model. Scan timing at the chip uses the netlist,
+  SPEF and shift SDC.
+* Paths through an SRAM rest on its typical-only view, so the figures are
+  estimates.
+* The top was signed off with the tile's flow views
+  (``build/pkx_tile/pkx_tile_*.lib``), which are ``write_timing_model``'s
+  own. With the tile's hand-off models in their place, the top's worst
+  hold at FF reads +0.4 ps (``u_tile_5/st_wr_data[126]`` to
+  ``u_spine_column_2.r[254]``) against sign-off's +5.3 ps, and flat timing
+  with the tile's netlist reads +4.1 ps. Setup and the hold at SS do not
+  change.
+
+``make check-handoff-top`` reads the abstract and both models of each
+corner back into a session of their own, under a wrapper with a port for
+every pin, and compares each port's worst setup and hold slack through the
+model with the routed top's, with zero delays outside and the SDC's
+derates, uncertainty and 5 fF loads. It fails when the LEF and Liberty
+pins differ or a port is timed on one side only, and when any port
+differs by more than 2 ps. The input checks come from the same derated
+paths as the model, so they agree to rounding. The 2 ps cover the output
+arcs, which the tool takes from the output buffer's table at a lumped
+load. On |top_run|:
+
+======  ============  =====  =============  =============  ==========
+corner  paths         ports  worst, model   worst, routed  largest
+                                                           difference
+======  ============  =====  =============  =============  ==========
+SS      input setup   381    1,001.4 ps     1,001.4 ps     0.0 ps
+SS      input hold    458    -434.6 ps      -434.6 ps      0.0 ps
+SS      output setup  376    82.1 ps        81.6 ps        0.9 ps
+SS      output hold   376    543.6 ps       543.9 ps       -0.9 ps
+TT      output setup  376    267.6 ps       267.2 ps       0.9 ps
+TT      output hold   376    406.7 ps       407.1 ps       -0.8 ps
+FF      output setup  376    369.3 ps       368.9 ps       0.9 ps
+FF      output hold   376    321.1 ps       321.5 ps       -0.8 ps
+======  ============  =====  =============  =============  ==========
+
+The inputs agree to 0.0 ps at TT and FF too. ``make
+check-handoff-top-fails`` shows the check failing on the FF models read as
+the SS ones (173.9 ps of input setup, 350.7 ps of output setup) and on
+``write_timing_model``'s own SS model (55.7 ps of input setup, 42.2 ps of
+input hold, 33.2 ps of output hold).
 
 Clocks
 ------
 
-``clk`` runs at 1.0 GHz and ``s_axil_aclk`` at 500 MHz. Both must come from
-one source with rising edges aligned, because every transfer between the
-two domains is a timed synchronous path with no synchroniser. The register
-clock is the core clock divided by two, and the pair is timed as related
-clocks. An integrator who needs an unrelated register clock must add a
-bridge outside the block.
+``clk`` runs at 1.0 GHz and ``s_axil_aclk`` at 500 MHz, both at 100 MHz in
+the shift mode. Both must come from one source with rising edges aligned,
+because every transfer between the two domains is a timed synchronous path
+with no synchroniser. An integrator who needs an unrelated register clock
+must add a bridge outside the block.
 
-The block is balanced for an insertion delay of about 500 ps from the
-``clk`` pin to every flop and macro, tiles included, with at most 595 ps and
-100 ps of skew. The sensor receive block that drives the pixels and the
-consumer of the result stream should balance their trees to the same
-latency, since the port budgets below count from the mean clock arrival.
+=================  =====  ======================================
+pin                layer  place
+=================  =====  ======================================
+``clk``            M5     north edge, x = 302.06 um
+``s_axil_aclk``    M7     north edge, x = 306.43 um
+=================  =====  ======================================
+
+The insertion delay from the ``clk`` pin to any flop or macro, tile flops
+included, must be at most 595 ps, with at most 100 ps of skew. The sensor
+receive block and the consumer of the result stream should balance their
+trees to the block's mean clock arrival, since the port budgets below count
+from it.
+
+=======================================  ============  ============  ============
+figure                                   SS            TT            FF
+=======================================  ============  ============  ============
+mean arrival at the registers, ``clk``   483.4 ps      379.8 ps      326.6 ps
+mean arrival, ``s_axil_aclk``            482.2 ps      353.2 ps      280.4 ps
+top model, ``clk`` pin to the top's      398.6 to      324.9 to      280.9 to
+registers                                515.3 ps      429.5 ps      387.6 ps
+tile model, clock pin to the tile's      160.8 to      125.0 to      106.1 to
+flops                                    188.9 ps      152.1 ps      136.7 ps
+=======================================  ============  ============  ============
+
+The mean arrivals are sign-off's on |top_run|, midway between the early and
+late arrival. The model rows are the clock tree arcs of the models, without
+derates and with an ideal transition at the pin. The tiles' clock pins
+come 246.4 to 287.4 ps after the ``clk`` pin on the same terms.
+
+Flat timing of |top_run|, with the 5% late derate and a ``BUFx4`` driver
+on the ``clk`` pin, reads 472.0 to 580.5 ps at SS at the top's flops,
+491.2 to 556.1 ps at the tiles' flops and 508.5 to 570.8 ps at the SRAM
+clock pins, over 45,098 sinks. The latest is
+``u_spine_column_0.drain_data[130]``, so the insertion limit is met. The
+skew of 108.5 ps misses the 100 ps limit. The skew swaps of the Vt ECO
+stage bring it to 94.4 ps on r19 and 94.5 ps on r20, and these views come
+from neither. Inside the tile, |tile_run|'s flat reading puts the flops
+184 to 206 ps after the tile's clock pin at 32 ps of pin slew.
 
 Resets
 ------
@@ -39,52 +210,150 @@ register at the port.
 Port budgets
 ------------
 
-The budgets count from the mean clock arrival at the block's registers.
+The budgets count from the mean clock arrival at the block's registers
+(the ``-reference_pin`` of each SDC). Drivers are assumed no stronger than
+``BUFx4_ASAP7_75t_R`` and loads at least 5 fF. Every port has its own
+register, so the paths are short on both sides.
 
-===================  ===============  ===================================
-ports                budget           note
-===================  ===============  ===================================
-``pix_*``            450 ps input     the adjacent deserializer's output
-                                      register and wire
-``m_axis_tdata``     500 ps output    also ``tvalid``, ``tlast``,
-                                      ``tuser``
-``m_axis_tready``    500 ps input
-``s_axil_*``         1,100 ps in and  on ``s_axil_aclk``
-                     out
-other ports          500 ps           resets and ``scan_en`` in
-                                      functional mode
-all ports            4 ns             scan shift mode at 100 MHz
-===================  ===============  ===================================
+========================  ===============  ==========  ==========  ==========
+ports                     clock            functional  functional  shift
+                                           input       output
+========================  ===============  ==========  ==========  ==========
+``pix_*``                 ``clk``          450 ps                  4 ns
+``m_axis_tready``         ``clk``          500 ps                  4 ns
+other ``m_axis_*``        ``clk``                      500 ps      4 ns
+``s_axil_*``              ``s_axil_aclk``  1,100 ps    1,100 ps    4 ns
+``rst_n``, ``scan_in``    ``clk``          500 ps                  4 ns
+``scan_out``              ``clk``                      500 ps      4 ns
+========================  ===============  ==========  ==========  ==========
 
-Drivers are assumed no stronger than ``BUFx4_ASAP7_75t_R`` and loads at
-least 5 fF. Every port has its own register, so the paths are short on
-both sides.
+Every minimum delay is 0. ``scan_en`` is held at 0 in the functional mode
+and at 1 in the shift mode, and the setup of ``scan_in`` into the ``clk``
+registers is a false path in the functional mode (its hold stays checked).
+
+Through the models, with the 5% derates and without uncertainty, the
+ports read as follows. Input times count from the launching edge at the
+block's clock pin, for capture one period later. Output times count from
+the edge at the clock pin.
+
+=====================  ===============  ===============  ===============
+inputs                 latest arrival   hold time, SS    hold time, FF
+                       at SS
+=====================  ===============  ===============  ===============
+``pix_*``              1,031.4 ps       287.4 ps         251.3 ps
+``m_axis_tready``      1,045.3 ps       370.7 ps         262.2 ps
+``rst_n``              1,060.1 ps       304.6 ps         251.9 ps
+``s_axil_*``           1,723.7 ps       339.6 ps         200.4 ps
+=====================  ===============  ===============  ===============
+
+=====================  ===============  ===============  ===============
+outputs                clock to output  clock to output  clock to output
+                       at SS, latest    at SS, earliest  at FF, earliest
+=====================  ===============  ===============  ===============
+``m_axis_*``           852.9 ps         596.4 ps         380.9 ps
+``s_axil_*``           802.8 ps         566.4 ps         329.1 ps
+``scan_out``           887.9 ps         551.6 ps         365.5 ps
+=====================  ===============  ===============  ===============
 
 Pins and floorplan
 ------------------
 
-The die is 604.2 x 242.5 um. Pixels enter on the west edge and
-results leave on the east edge. The AXI4-Lite port, both clocks and both
-resets are on the north edge at the center channel, and the scan ports are
-on the south edge in the channels between tiles. Signals use M1 to M7.
-M8 and M9 carry power only, so the parent can route over the block on
-higher layers.
+The die is 604.2 x 242.5 um. Pixels enter on the west edge and results
+leave on the east edge. The AXI4-Lite port, both clocks and both resets
+are on the north edge at the center channel, and the scan ports are on the
+south edge in the channels between tiles. Signals use M1 to M7. M8 and M9
+carry power only, and the abstract blocks every layer up to M9 over the
+whole block, so the parent routes over it only above M9.
 
 Power and bumps
 ---------------
 
-The block is fed by flip-chip bumps on a 50 um pitch for each rail, each
-with a 16 um pad. The IR-drop limit is 3% per rail, shared as 0.5% inside
-the tile and 2.5% at the top. The drop at the top is judged with each bump
-fed at the points where the M9 straps pass under its pad. The M8 and M9
-strap pitch is tightened over the line-buffer columns, which draw about
-1.9 W/mm2. Each 64x256 line buffer counts 3.0 mW and each 64x64 state
-macro 1.2 mW.
+The block is fed by flip-chip bumps with 16 um pads on a 50 um pitch for
+each rail, VSS offset from VDD by half a pitch on the diagonal. A bump
+feeds the grid where the M9 straps (1.6 um wide, a VDD and VSS pair every
+6 um) pass under its pad. ``signoff/pkx_top.bumps.toml`` lists those feed
+points, and ``make top-bumps-check`` fails when they no longer match the
+grid.
+
+======  ====================================  =====  ===========
+rail    bump centers                          bumps  feed points
+======  ====================================  =====  ===========
+VDD     x = 25 + 50i um (i = 0 to 11),        60     160
+        y = 25 + 50j um (j = 0 to 4)
+VSS     x = 50 + 50i um (i = 0 to 10),        44     120
+        y = 50 + 50j um (j = 0 to 3)
+======  ====================================  =====  ===========
+
+======================================  ============================================
+figure                                  value
+======================================  ============================================
+supply                                  0.63 V at SS (100 C), 0.70 V at TT (25 C),
+                                        0.77 V at FF (0 C)
+power on the sustained workload, TT     318.4 mW, the tiles included (17.66 mW each)
+static IR drop at the top (|top_run|)   VDD 1.95% (13.7 mV), VSS 2.07% (14.5 mV),
+                                        limit 2.5%
+static IR drop in the tile              0.37%, limit 0.5%
+======================================  ============================================
+
+The IR-drop limit of 3% per rail is shared as 0.5% inside the tile and
+2.5% at the top. The line buffers draw about 1.9 W/mm2, so the M8 and M9
+pitch is tightened over them. Each 64x256 line buffer counts 3.0 mW and
+each 64x64 state macro 1.2 mW in the power and drop figures, which are
+therefore estimates.
 
 Scan
 ----
 
 ``scan_en`` shifts every chain and is also the test enable of every clock
-gate. ``scan_in`` and ``scan_out`` have 78 bits: the top's 14 chains first,
-then 8 for each tile in tile order. Shift runs at 100 MHz on both clocks.
-Chains never cross between ``clk`` and ``s_axil_aclk``.
+gate. Shift runs at 100 MHz on both clocks. Chains never cross between
+``clk`` and ``s_axil_aclk``, and each holds at most 700 flops.
+``scan_in`` and ``scan_out`` have 78 bits.
+
+=================  ===============  ==============================================
+``scan_in`` and    clock            chains
+``scan_out`` bits
+=================  ===============  ==============================================
+0 to 8             ``clk``          top chains 0 to 8, 648 or 649 flops each
+9                  ``s_axil_aclk``  top chain 9, the 74 AXI4-Lite registers
+10 to 13           ``clk``          top chains 10 to 13, 648 or 649 flops each
+``14 + 8t + c``    ``clk``          chain ``c`` of tile ``t`` (``t`` and ``c`` 0 to
+                                    7), 572 or 573 flops, wired straight to the
+                                    tile's ports
+=================  ===============  ==============================================
+
+The top has 8,503 scan flops and each tile 4,579. ``make check-scan-top``
+shifts every chain of the routed netlists.
+
+ECO
+---
+
+A change after sign-off is made on the signed-off database, not by a new
+build. The committed RTL and flow scripts stay as they are, so that
+``make`` still rebuilds the signed-off block.
+
+A functional ECO goes as follows:
+
+#. The RTL change is a patch in ``eco/``, which ``make`` applies to a copy
+   of the RTL. The copy is synthesized only to give the reference for
+   equivalence.
+#. A script on ``6_final.odb`` adds or changes the cells. New cells are
+   placed next to the logic they join and legalized with every other cell
+   locked. Fill is taken out first and put back after. Only the nets of new,
+   resized or moved cells lose their wires and are routed again. The top's
+   ECO stage (``flow/pkx_top/eco.tcl``) repairs timing on the routed top in
+   this way and is the starting point, but it is not yet part of the flow.
+#. The final stage extracts the layout, and the GDS is streamed. The ECO
+   has its own sign-off configuration with the same limits, a ``[frozen]``
+   table against the signed-off database, equivalence against the patched
+   RTL, and its own targets.
+#. ``make handoff`` writes the views again. A change inside the tile changes
+   the tile's views, so the top is timed and signed off again with them,
+   and the tile's pins must not move.
+
+The block has no spare cells, and its fill is filler and decap cells
+without logic. A metal-only ECO can therefore only reconnect cells that are
+already placed, such as a tie, a buffer or a gate whose inputs are swapped.
+Its ``[frozen]`` table keeps the base layers, the same cells in the same
+places with the fill. The Vt swaps of the Vt ECO stage change implant
+layers and are not metal-only. A change that needs a new gate needs base
+layers as well and goes as a functional ECO.
