@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 """Plan delay cells for the core clock's early branches (stage 4_2_skew).
 
-Reads the tree that flow/pkx_top/skew_tree.tcl dumps (one line per pin
+Reads the tree that the skew plan stage (flow/pkx_top/clock_skew.tcl) writes (one line per pin
 on a clock net: net, pin, direction, master, x, y, late arrival from the
 clock port in ps, slew in ps) and writes the insertion sites: one line per
 input pin that gets a chain of delay cells in front of it, with the delay

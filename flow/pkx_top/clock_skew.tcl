@@ -18,11 +18,16 @@ source flow/pkx_top/setup.tcl
 #
 # No sink can be made earlier without a new tree, so the early branches
 # are made later, here, before timing repair, so that every later stage
-# repairs against the balanced tree. flow/pkx_top/skew_plan.tsv lists the
-# input pins that get a chain of delay cells and the delay of each; it is
-# generated from a routed run's tree by flow/pkx_top/clock_balance.py
-# (make top-skew-plan), and its header names the run. A plan pin that is
-# missing here means that the tree has changed since: the stage stops.
+# repairs against the balanced tree. The plan comes from this stage's own
+# tree: every pin on a clock net is written with its arrival at SS on
+# placement parasitics, and flow/pkx_top/clock_balance.py plans the input
+# pins that get a chain of delay cells and the delay of each. Until r24
+# the plan was made from r16's routed tree and committed, and a later
+# placement gave another tree (r24: the plan's site
+# clkbuf_5_16_0_clk_regs_split_far_0 was not there), so the plan now
+# follows the tree it is built on. The routed tree strays from this
+# estimate, and the skew swaps of the Vt ECO stage balance what routing
+# leaves.
 #
 # Each site pin leaves its net for the last cell of its chain, whose first
 # cell takes its place on that net. The chain is built from one cell in
@@ -30,7 +35,6 @@ source flow/pkx_top/setup.tcl
 # stage's own reading (SS, placement parasitics, which suit cells a few um
 # apart) as the one nearest its planned delay, never past the site's room
 # (the planned latest sink less the site's own latest sink).
-set plan_file flow/pkx_top/skew_plan.tsv
 set delay_cells {BUFx2_ASAP7_75t_SL BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_R}
 set nominal_ps {BUFx2_ASAP7_75t_SL 19.0 BUFx2_ASAP7_75t_L 24.0 BUFx2_ASAP7_75t_R 29.0}
 set delay_tolerance_ps 2.0
@@ -43,6 +47,43 @@ pkx::read_tree_constraints $sdc $scan_enable
 set block [ord::get_db_block]
 estimate_parasitics -placement
 pkx::sink_report $pkx::reports/4_2_skew.before.sinks.rpt
+
+# PLAN
+# The window is under the 100 ps limit by the routing's own scatter. The
+# tiles' insertion (flops 184 to 206 ps after the clock pin at 32 ps of
+# pin slew, 0.134 ps more a ps of slew beyond) is r16's flat reading of
+# the eight tiles against their pins' arrival and slew, and the skew swaps
+# of the Vt ECO stage hold the same figures. Sites of 6 ps or more.
+set skew_window_ps 85
+set tree_file $pkx::reports/4_2_skew.tree.tsv
+set plan_file $pkx::block_dir/skew_plan.tsv
+set source [get_property [sta::get_port_pin [get_ports $clock_pin]] arrival_max_rise]
+set handle [open $tree_file w]
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set name [$inst getName]/[[$iterm getMTerm] getName]
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { pkx::fail "skew plan: no timer pin for $name" }
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} { set arrival nan } else { set arrival [format %.2f [expr {$arrival - $source}]] }
+    set slew [get_property $pin slew_max_rise]
+    if {$slew eq ""} { set slew nan } else { set slew [format %.2f $slew] }
+    lassign [$iterm getAvgXY] found x y
+    puts $handle [join [list [$net getName] $name [expr {[$iterm isOutputSignal] ? "out" : "in"}] \
+      [[$inst getMaster] getName] [format %.1f [ord::dbu_to_microns $x]] \
+      [format %.1f [ord::dbu_to_microns $y]] $arrival $slew] \t]
+  }
+}
+close $handle
+file delete $plan_file
+if {[catch {exec python3 flow/pkx_top/clock_balance.py $tree_file $plan_file $skew_window_ps 184 206 32 0.134 6 \
+      "this stage's tree (4_1_cts at placement parasitics)" 2>@1} result]} {
+  pkx::fail "skew plan: clock_balance.py: $result"
+}
+puts $result
+if {![file exists $plan_file]} { pkx::fail "skew plan: clock_balance.py wrote no $plan_file" }
 
 # The chains that may serve a site that needs delay ps within room ps, as
 # lists of masters, nearest nominal delay first: up to max_candidates
@@ -142,10 +183,10 @@ foreach line $lines {
   lassign $fields pin_name delay low high room
   set slash [string last / $pin_name]
   set inst [$block findInst [string range $pin_name 0 [expr {$slash - 1}]]]
-  if {$inst eq "NULL"} { pkx::fail "skew plan: no instance for $pin_name; the tree has changed since the plan (make top-skew-plan)" }
+  if {$inst eq "NULL"} { pkx::fail "skew plan: no instance for $pin_name" }
   set iterm [$inst findITerm [string range $pin_name [expr {$slash + 1}] end]]
   if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
-    pkx::fail "skew plan: $pin_name is no pin on a clock net; the tree has changed since the plan"
+    pkx::fail "skew plan: $pin_name is no pin on a clock net"
   }
   set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
   set before [expr {[get_property [pkx::site_output $iterm] arrival_max_rise] - [get_property $pin arrival_max_rise]}]
@@ -153,7 +194,7 @@ foreach line $lines {
   if {![llength $candidates]} { pkx::fail "skew plan: no chain of the delay cells near $delay ps for $pin_name" }
   lappend sites [list $pin_name $delay $room $before $candidates [list $iterm [$iterm getNet] {}]]
 }
-if {![llength $sites]} { pkx::fail "skew plan: no site in $plan_file" }
+if {![llength $sites]} { puts "skew plan: no site, the tree is within the window" }
 
 # TUNING
 # Round by round every site tries its next candidate; each chain's added

@@ -23,7 +23,7 @@ $(eval $(call content_stamp,$(TOP_DIR)/stamps/repair.md5,flow/pkx_top/repair.tcl
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/detail_place.md5,flow/pkx_top/detail_place.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/global_route.md5,flow/pkx_top/global_route.tcl flow/pkx_top/congestion_picture.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/clock.md5,flow/pkx_top/clock.tcl flow/pkx_top/clock_sinks.tcl flow/lib/closure.tcl))
-$(eval $(call content_stamp,$(TOP_DIR)/stamps/skew.md5,flow/pkx_top/clock_skew.tcl flow/pkx_top/skew_plan.tsv))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/skew.md5,flow/pkx_top/clock_skew.tcl flow/pkx_top/clock_balance.py))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/clock_repair.md5,flow/pkx_top/clock_repair.tcl flow/pkx_top/hold_cells.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/groute.md5,flow/pkx_top/groute.tcl flow/pkx_top/hold_cells.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/route.md5,flow/lib/route.tcl))
@@ -151,28 +151,6 @@ $(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.odb $(TILE_DIR)/6_final.gds flow/lib/
 $(TOP_DIR)/3_place.png: $(TOP_DIR)/3_place.odb flow/lib/picture.tcl flow/lib/picture_view.tcl
 	PICTURE_DB=$< PICTURE_PNG=$@ PICTURE_UM_PER_PIXEL=0.25 \
 	  $(OPENROAD) flow/lib/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1
-
-# SKEW PLAN
-# The clock tree's delay chains (flow/pkx_top/clock_skew.tcl) follow a plan
-# that flow/pkx_top/clock_balance.py writes from the routed tree of a
-# built top. make top-skew-plan writes it from this build's 6_final, for
-# a tree that has changed; the committed plan names the run it came from.
-# The window is under the 100 ps limit by the routing's own scatter. The
-# tiles' insertion (flops 184 to 206 ps after the clock pin at 32 ps of
-# pin slew, 0.134 ps more a ps of slew beyond) is r16's flat reading of
-# the eight tiles against their pins' arrival and slew; the skew swaps of
-# the Vt ECO stage (flow/pkx_top/skew_eco.tcl) hold the same figures.
-SKEW_PLAN := flow/$(TOP)/skew_plan.tsv
-SKEW_PLAN_SOURCE ?= this build's 6_final
-SKEW_WINDOW_PS ?= 85
-.PHONY: top-skew-plan
-$(TOP_DIR)/skew_tree.tsv: $(TOP_DIR)/6_final.odb flow/pkx_top/skew_tree.tcl
-	BLOCK=$(TOP) BLOCK_DIR=$(TOP_DIR) SKEW_TREE=$@ \
-	  $(OPENROAD) flow/pkx_top/skew_tree.tcl > $(TOP_DIR)/logs/skew_tree.log 2>&1 \
-	  || { tail -n 20 $(TOP_DIR)/logs/skew_tree.log; exit 1; }
-
-top-skew-plan: $(TOP_DIR)/skew_tree.tsv flow/pkx_top/clock_balance.py
-	python3 flow/pkx_top/clock_balance.py $< $(SKEW_PLAN) $(SKEW_WINDOW_PS) 184 206 32 0.134 6 "$(SKEW_PLAN_SOURCE)"
 
 # FLOORPLAN CHECK
 .PHONY: top-check-floorplan

@@ -1,6 +1,6 @@
 # CLOCK SKEW SWAPS (sourced by flow/pkx_top/vt_eco.tcl)
 # The skew plan (flow/pkx_top/clock_skew.tcl) balances the core clock's
-# tree before routing, from a routed run's tree, and routing then moves
+# tree before routing, from its own estimate, and routing then moves
 # the branches again: on r17 the branches without a chain moved by up to
 # 12 ps against the plan, and on r18 the detailed router took two clock
 # nets on detours that its global route did not have
@@ -15,7 +15,7 @@
 # Sinks are the core clock's flops and SRAM clock pins and the tiles'
 # flops, as in flat timing: a tile's clock pin stands for its flops, from
 # the pin's arrival plus the tile's own earliest and latest insertion at
-# the pin's slew (the figures of make top-skew-plan, r16's flat reading).
+# the pin's slew (the figures of the skew plan stage, r16's flat reading).
 # Round by round, the earliest sink's branch takes a slower flavour at the
 # highest cell where no sink below it passes the latest sink of the
 # routed tree; when no cell on that branch can, the latest sink's branch
