@@ -62,6 +62,8 @@ $(LIB_DIR)/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 # TILE
 TILE := pkx_tile
 TILE_DIR := $(BUILD)/$(TILE)
+# Every script under flow/lib/ is an input of the top's floorplan stage and
+# of all that follows it, so report scripts live in checks/.
 FLOW_LIB := $(sort $(wildcard flow/lib/*.tcl))
 TILE_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/$(TILE).json"))["files"]))' 2>/dev/null)
 

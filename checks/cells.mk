@@ -8,7 +8,7 @@ top-cell-classes:
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports
 	@start=$$(date +%s); \
 	BLOCK=$(TOP) BLOCK_DIR=$(TOP_DIR) CLASS_STAGES="$(CELL_CLASS_STAGES)" NUM_THREADS=1 \
-	  openroad -no_init -no_splash -exit -threads 1 flow/lib/cell_classes.tcl > $(TOP_DIR)/logs/cell_classes.log 2>&1 \
+	  openroad -no_init -no_splash -exit -threads 1 checks/cell_classes.tcl > $(TOP_DIR)/logs/cell_classes.log 2>&1 \
 	  || { tail -n 20 $(TOP_DIR)/logs/cell_classes.log; exit 1; }; \
 	cat $(TOP_DIR)/reports/cell_classes.txt; \
 	echo "top-cell-classes took $$(( $$(date +%s) - start )) s"
@@ -23,7 +23,7 @@ HOLD_SETUP_SESSION ?= func_SS
 HOLD_JOBS ?= 2
 HOLD_TARGETS := $(addprefix top-hold-cells-,$(HOLD_SESSIONS))
 HOLD_REPORT = env -u PKX_REGISTER_HOLD_MARGIN BLOCK=$(TOP) BLOCK_DIR=$(TOP_DIR) NUM_THREADS=1 \
-  openroad -no_init -no_splash -exit -threads 1 flow/lib/hold_cells_report.tcl
+  openroad -no_init -no_splash -exit -threads 1 checks/hold_cells_report.tcl
 .PHONY: top-hold-cells $(HOLD_TARGETS)
 
 $(HOLD_TARGETS): top-hold-cells-%:
