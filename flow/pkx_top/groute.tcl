@@ -63,6 +63,19 @@ foreach {layer adjustment} {M2 0.5 M3 0.35} {
 global_route -congestion_iterations 30 -verbose \
   -congestion_report_file $pkx::reports/5_1_groute.congestion.rpt
 
+# Electrical repair with the hold cells kept. A net whose loads it would
+# split can have a kept hold cell among them, and repair_design then stops
+# with RSZ-3006 (r24: hold19195/A on _04983_ in the second pass); it then
+# runs again with the hold cells free.
+proc pkx::repair_electrical {} {
+  if {![catch {repair_design -slew_margin 20 -cap_margin 20} result]} return
+  if {![string match *RSZ-3006* $result]} { pkx::fail "repair_design: $result" }
+  puts "repair_design: $result; again with the hold cells free"
+  pkx::release_hold_cells
+  repair_design -slew_margin 20 -cap_margin 20
+  pkx::keep_hold_cells
+}
+
 # REPAIR
 # Fanout limit, margins and hold cells as after the clock tree. Long wires
 # got their repeaters then: with a wire length limit here, repair_design
@@ -70,7 +83,7 @@ global_route -congestion_iterations 30 -verbose \
 # its first pass.
 estimate_parasitics -global_routing
 set_max_fanout 32 [current_design]
-repair_design -slew_margin 20 -cap_margin 20
+pkx::repair_electrical
 repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
 pkx::release_hold_cells
@@ -80,7 +93,7 @@ pkx::keep_hold_cells
 # Setup repair removes and resizes buffers without looking at slew, and
 # the drain entries behind the return multiplexer then read 468 ps at
 # sign-off (r09, limit 320). Electrical repair runs once more after it.
-repair_design -slew_margin 20 -cap_margin 20
+pkx::repair_electrical
 global_route -start_incremental
 pkx::legalize
 global_route -end_incremental -congestion_report_file $pkx::reports/5_1_groute.repair_congestion.rpt
@@ -95,7 +108,7 @@ repair_timing -setup -setup_margin $setup_margin_ps -skip_last_gasp
 pkx::release_hold_cells
 repair_timing -hold -hold_margin 20
 pkx::keep_hold_cells
-repair_design -slew_margin 20 -cap_margin 20
+pkx::repair_electrical
 global_route -start_incremental
 pkx::legalize
 global_route -end_incremental -congestion_report_file $pkx::reports/5_1_groute.hold_congestion.rpt
