@@ -500,6 +500,22 @@ top pin to the tile clock pins, and the top's own flops and macros within
 35 ps of the tiles' mean. That gives at most about 535 ps, 560 ps with the
 5% late derate, and 70 ps of skew.
 
+The built top does not keep its own sinks within 35 ps of the tiles'
+mean. On r19 (``make spine-paths``) 7,587 of 8,466 are within it at SS,
+from 40.0 ps before the mean to 54.4 ps after it (standard deviation
+22.4 ps). The tile's port budgets of 150 ps (``constraints/pkx_tile.sdc``)
+rest on that figure, and on the spine side the paths take more: inputs
+arrive up to 361.5 ps after the mean (755 of the 1,024 ``st_rd_data``
+pins over 150 ps) and outputs are needed up to 554.7 ps before it
+(``st_rd_valid``), since the spine registers drive up to 19 fF and their
+paths carry hold cells. The tile leaves room on its own side: flat timing
+meets every path through a tile pin at every corner and in both modes,
+with at least 231.8 ps of setup at SS and 5.3 ps of hold at FF. The
+budget is therefore kept, and the margin that it was meant to carry is
+checked flat. A budget derived from the measured spread (about 400 ps
+for inputs and 600 ps for outputs) would need the tile to be closed
+again and is not used.
+
 The tree builder would balance the SRAMs with the tiles' clock pins, about
 190 ps ahead of the top's flops, so the SRAM clock pins are built into the
 register tree by hand. Each SRAM has a clock buffer of its own beside its
