@@ -210,3 +210,53 @@ stage was not reached.
      - 0
      - 0
      - 8,076 in cells, 77,978 in tiles and macros at the top; 4,996 in the tile (sign-off figures)
+   * - r21 (in `r24 <r24_closure.rst>`_)
+     - c687bd8
+     - pkx_top (r19's tile)
+     - clean clone to the clock tree, stopped: the stitch's new tie order changes the tile too (r23); its placement equals r24's and r24b's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `r22 <r22_vt_reading.rst>`_
+     - c687bd8, readings of 9570587 and 6535078
+     - pkx_top (r19's route)
+     - Vt ECO stage with the SDC read after each clock swap, final, ``signoff run --only slack``; the one-corner readings equal sign-off's
+     - -4.3 (SS, sign-off and reading)
+     - -
+     - +5.3 (FF)
+     - 0
+     - 0
+     - not read
+   * - `r23 <r23_tile_stitch_order.rst>`_
+     - c687bd8
+     - pkx_tile
+     - from the scan stitch to GDS and views with the new tie order, SIGNOFF PASS
+     - +63.1 (SS)
+     - 0
+     - +11.2 (FF), +38.0 (SS)
+     - 0
+     - 0
+     - 4,996 in cells (sign-off figure)
+   * - `r24 <r24_closure.rst>`_
+     - 508895c to 3c6abf4 (four passes)
+     - both, W = 5
+     - clean clone, ``make signoff``: tile SIGNOFF PASS; top SIGNOFF FAIL on one clock net's slew (337 ps) and a stale pending row; flat insertion 620.4 ps, skew 115.2 ps, FF hold -1.4 ps
+     - +18.9 (SS, top and flat)
+     - 0
+     - +5.5 (FF), +20.6 (SS) at the top; -1.4 (FF) flat
+     - 0
+     - 0
+     - see runs/signoff.csv
+   * - r24b (in `r24 <r24_closure.rst>`_)
+     - 6c6d659, 3c6abf4
+     - pkx_top
+     - second build to global route: byte for byte r24's to ``4_2_skew.odb``, then one cell's orientation apart
+     - -7.9 (SS, global route)
+     - -8.3
+     - -
+     - 0
+     - -
+     - -
