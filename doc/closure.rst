@@ -908,8 +908,9 @@ Not checked, or checked only in part:
 * Shift-mode setup is not recorded after r09.
 * The restart and 1,025-row bench cases use one-beat rows for simulation
   speed (r06).
-* The side-by-side simulations behind the mutant arguments ran outside
-  the committed checks, and tile mutant 4 has no side-by-side run.
+* The side-by-side simulations of tile 109 and top 91 ran outside the
+  committed checks; the gate checkers and the reciprocal sweep are
+  committed as own checks.
 * No clean ``make signoff`` was run at r17's commit, and r17 and r20 stand
   on a clock stage whose stamp was rewritten by hand.
 * r24 ran in four passes at four commits, and its tile was built at
@@ -924,7 +925,14 @@ r16's tile run and top 91. In r24 only tile 9 and 26 survive in r23's
 tile run, and top 91 at the top. Each leaves every port the same in every
 cycle after a reset of legal length at W = 5, and the argument must be
 repeated when W changes. No port-level test can tell them apart at the built size,
-for the reasons below.
+for the reasons below. Two own checks see them inside the design:
+``make check-clock-gates`` holds every clock gate of both benches to the
+rule that the specification states for it, and rejects copies of the RTL
+with the faults of tile 4, 21 and 109 and top 91; ``make
+check-reciprocal-sweep`` repeats the argument for tile 9 and 26 over every
+D and 41,337 windows, and rejects a reciprocal with a higher negation bit
+inverted (``tests/cases/``). Sign-off's mutant check reads the ports only,
+so it still lists the survivors.
 
 * Tile 9 and 26 invert the inverter that forms bit 0 of the Booth negation
   word in the reciprocal's product stage (lanes 3 and 1), which moves ERR
