@@ -93,8 +93,9 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both
 levels beside the tile's flow through detailed placement and its floorplan
 check, then the four-state reset simulation with its bad case and
-`signoff run --early` at both levels. On a clean clone it took 796 s at
-79fc760 and 2,125 s at c687bd8 beside the closure build (15 cores).
+`signoff run --early` at both levels. On a clean clone it took 676 s at
+f6d918c, 796 s at 79fc760 and 2,125 s at c687bd8 beside the closure build
+(15 cores).
 
 ## Flow
 
