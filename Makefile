@@ -200,6 +200,37 @@ $(TILE_DIR)/$(TILE).lef: $(TILE_DIR)/$(TILE)_SS.lib
 tile-final-views: $(TILE_DIR)/6_final.odb
 	@$(MAKE) --no-print-directory tile-abstract TILE_VIEW_STAGE=6_final
 
+# TILE ECO
+# A change on a routed tile (flow/pkx_tile/eco.tcl), run on request:
+# make tile-final-eco ECO_FROM=<folder with 6_final.odb> ECO_OUT=<folder>.
+# The ECO's database, DEF, netlist and SPEF (6_eco.*) go to ECO_OUT, which
+# must be neither ECO_FROM nor a block folder of this build. Its input and
+# its output are then timed one corner a session, and the target fails on
+# negative slack after the ECO.
+ECO_THREADS ?= 4
+eco_folders = test -n "$(ECO_FROM)" -a -n "$(ECO_OUT)" \
+    || { echo "usage: make $@ ECO_FROM=<folder with 6_final.odb> ECO_OUT=<folder>"; exit 1; }; \
+  test -f $(ECO_FROM)/6_final.odb || { echo "no 6_final.odb in $(ECO_FROM)"; exit 1; }; \
+  for folder in $(ECO_FROM) $(TILE_DIR) $(TOP_DIR); do \
+    if [ "$$(realpath -m $$folder)" = "$$(realpath -m $(ECO_OUT))" ]; then \
+      echo "ECO_OUT must be a folder of its own, not $$folder"; exit 1; fi; \
+  done
+
+# Block, reading (before or after) and corner.
+eco_timing = $(call openroad_stage,$(1),$(ECO_OUT),6_eco_$(2)_$(3),flow/eco/eco_timing.tcl,ECO_DB=$(ECO_FROM)/6_final.odb ECO_READING=$(2) ECO_CORNER=$(3))
+
+.PHONY: tile-final-eco
+tile-final-eco: NUM_THREADS := $(ECO_THREADS)
+tile-final-eco: OPENROAD := openroad -no_init -no_splash -exit -threads $(ECO_THREADS)
+tile-final-eco: | $(LIBS)
+	@$(eco_folders)
+	$(call openroad_stage,$(TILE),$(ECO_OUT),6_eco,flow/pkx_tile/eco.tcl,ECO_DB=$(ECO_FROM)/6_final.odb)
+	$(call eco_timing,$(TILE),before,SS)
+	$(call eco_timing,$(TILE),before,FF)
+	$(call eco_timing,$(TILE),after,SS)
+	$(call eco_timing,$(TILE),after,FF)
+	@cat $(ECO_OUT)/reports/6_eco.rpt
+
 # FLOORPLAN CHECK
 CHECK_FLOORPLAN = $(OPENROAD) flow/check_floorplan.tcl
 

@@ -1,281 +1,311 @@
 source flow/lib/platform.tcl
 source flow/lib/stage.tcl
 source flow/lib/closure.tcl
+source flow/eco/eco.tcl
 source flow/pkx_top/setup.tcl
-source flow/pkx_top/hold_cells.tcl
 
-# EXTRACTION
-# extract_parasitics rewrites the wire of every routed net, and the new
-# encoding does not keep the router's geometry. On the r09 route it turned
-# 12 violations in a 60 x 40 um window into over 30,000, and a detailed
-# route after it started from 411,000. The SPEF is therefore written by a
-# session of its own, and this one keeps the router's wires.
-set spef $pkx::block_dir/5_2_eco.before.spef
-set script $pkx::block_dir/5_2_eco.extract.tcl
-set handle [open $script w]
-puts $handle "read_db $pkx::block_dir/5_route.odb"
-puts $handle "define_process_corner -ext_model_index 0 X"
-puts $handle "extract_parasitics -ext_model_file $pkx::platform/rcx_patterns.rules"
-puts $handle "write_spef $spef"
-close $handle
-file delete $spef
-if {[catch {exec openroad -no_init -no_splash -exit -threads $pkx::threads $script >@ stdout 2>@ stderr} result]} {
-  pkx::fail "extraction of 5_route.odb: $result"
-}
-if {![file exists $spef]} { pkx::fail "extraction wrote no $spef" }
+# CLOCK NET ECO
+# The routed top's slowest clock nets are split, with routing, before the
+# Vt ECO reads the tree. r24's sign-off failed the 320 ps electrical limit
+# on one net of the register tree, clknet_5_1_0_clk_regs: a BUFx16f (SLVT
+# already) at the east end of eleven leaf buffers spread over 104 x 48 um,
+# 324.5 ps at SS and 337.0 ps at FF at the far loads. Three of its loads
+# were copies that the clock stage's leaf section had hung on it, and the
+# placement estimate that the clock stage judged by read 224 ps there. The
+# same nets make the late end of the tree: in r24 the three register-tree
+# nets over 200 ps (clknet_5_1_0, clknet_5_10_0 and clknet_5_7_0 at 324,
+# 232 and 202 ps) held the latest sinks, up to 620.4 ps against the flat
+# insertion limit of 595 ps, and clknet_5_13_0 (150 ps, 14 loads) put
+# 47.9 ps of wire delay on one leaf.
+#
+# Every net of the register tree whose routed slew at SS exceeds
+# eco_clock_slew_ps at a load, with at least eco_clock_min_loads loads, is
+# cut in two halves of equal count along the longer side of its loads.
+# The half nearer the driver keeps it, and the driver moves to that half's
+# centre when it stands more than eco_clock_reach_um away; the other half
+# gets a copy of the driver on the same input net, at its centre. Every
+# sink keeps the number of buffers above it. Nets with a tile's clock pin
+# at or below them are left as they are, since the tiles' arrivals are
+# balanced by the clock stage and the skew plan.
+set eco_clock_slew_ps 140.0
+set eco_clock_min_loads 4
+set eco_clock_reach_um 15.0
+set eco_stage 5_2_eco
+set eco_input $pkx::block_dir/5_route.odb
 
-pkx::open_stage 5_route ""
-source $pkx::platform/liberty_suppressions.tcl
-define_corners SS FF
-foreach corner {SS FF} {
-  foreach lib [concat [pkx::liberty_files $corner] [dict get $macro_libs $corner]] {
-    read_liberty -corner $corner $lib
-  }
+# TILE-FED HOLD
+# A path from a tile's output pin straight to a top flop has no top cell
+# that the Vt ECO could swap, and there the tile's fast view reads hold
+# better than flat timing: by 6.9 ps in r24 (u_spine_column_2.r[85]/D,
+# +5.5 ps at the top and -1.4 ps flat) and about 11 ps in r20. The skew
+# swaps keep such flops at skew_tile_hold_ps (15 ps, flow/pkx_top/
+# skew_eco.tcl) but can't lift one that is under it already. Every such
+# data pin under eco_tile_hold_ps at FF, in either mode, gets a hold cell
+# ahead of it here (HB1xp67 in RVT, about 11.6 ps at FF on r17's top).
+# The paths through a tile pin have over 200 ps of setup at SS (make
+# spine-paths), which the cell's delay leaves.
+set eco_tile_hold_ps 15.0
+set eco_hold_cell HB1xp67_ASAP7_75t_R
+
+# ROUTED SLEWS
+set spef_before $pkx::block_dir/$eco_stage.before.spef
+pkx::extract_in_session $eco_input $spef_before
+set hold_readings {}
+foreach mode {func shift} {
+  set out $pkx::reports/$eco_stage.hold_${mode}_FF.tsv
+  file delete $out
+  set log $pkx::block_dir/logs/$eco_stage.hold_${mode}_FF.log
+  lappend hold_readings $mode $out [open "|env ECO_HOLD_DB=$eco_input ECO_HOLD_SPEF=$spef_before ECO_HOLD_CORNER=FF ECO_HOLD_MODE=$mode ECO_HOLD_LIMIT=$eco_tile_hold_ps ECO_HOLD_OUT=$out openroad -no_init -no_splash -exit -threads 1 flow/pkx_top/eco_hold.tcl >& $log" w]
 }
+read_db $eco_input
+pkx::read_timing SS [dict get $macro_libs SS]
 pkx::setup_tools
 pkx::set_wire_models
-pkx::set_routing $min_routing_layer $max_routing_layer $min_clock_layer $layer_adjustment
+pkx::read_tree_constraints $sdc $scan_enable
+read_spef $spef_before
 set block [ord::get_db_block]
 
-# ROUTED TIMING
-# extract_parasitics alone annotates nothing in the timer, so the SPEF is
-# read for each corner. Without it the r09 route read +105.7 ps of setup
-# slack and -99.6 ps of hold, against -0.8 ps and -20.7 ps with it.
-foreach corner {SS FF} { read_spef -corner $corner $spef }
-set ::env(PKX_REGISTER_HOLD_MARGIN) $register_hold_margin_ps
-pkx::read_tree_constraints $sdc $scan_enable
-pkx::keep_hold_cells
-pkx::timing_summary $pkx::reports/5_2_eco.before.rpt
-report_checks -path_delay max -group_path_count 10 -format end > $pkx::reports/5_2_eco.before_paths.rpt
-report_checks -path_delay min -group_path_count 10 -format end >> $pkx::reports/5_2_eco.before_paths.rpt
-set slack_before [list [sta::worst_slack_cmd max] [sta::worst_slack_cmd min]]
-
-# CELLS BEFORE
-set before [dict create]
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
-
-# REPAIR
-# Only the cells that repair adds or resizes may move. Fill goes first and
-# comes back after, as in the global-route stage.
-remove_fillers
-global_route -start_incremental
-
-# DATA SLEW AND TIMING
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 5 -skip_last_gasp
-unset_dont_use [get_lib_cells {HB*xp67_ASAP7_75t_*}]
-pkx::release_hold_cells
-repair_timing -hold -hold_margin 15
-pkx::keep_hold_cells
-
-# Taps and macros are locked already and stay so.
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[dict exists $before $name] && ![$inst isFixed]} {
-    if {[lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-
-# FILL
-# The same fill as in the global-route stage, so that every gap that the
-# repair left alone gets back the cells that the router saw.
-set fill_cells {}
-foreach tag {L R SL} {
-  foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-    lappend fill_cells ${cell}_ASAP7_75t_$tag
-  }
-}
-filler_placement -prefix FILL_ $fill_cells
-
-# REROUTED NETS
-# Every net on a cell that is new, resized or moved loses its wires, so
-# that the router connects its pins afresh.
-set touched {}
-set changed_cells 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[string match FILL_* $name]} continue
-  if {[dict exists $before $name]} {
-    lassign [dict get $before $name] location master
-    if {$location eq [$inst getLocation] && $master eq [[$inst getMaster] getName]} continue
-  }
-  incr changed_cells
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-    dict set touched [$net getName] $net
-  }
-}
-set changed_nets [dict size $touched]
-
-# PINS AT WORKER EDGES
-# The router finds the pins of a net that keeps its wires from those wires,
-# one worker box at a time, and stops with DRT-1231 when a wire crosses a
-# box edge on a pin's M2 shape while all access points of that pin lie
-# beyond the edge. The r09 route stopped so on a flop's SE pin, 17 minutes
-# into its first pass. Every kept net with a pin that a box edge of the
-# schedule below cuts off from its access points is routed again as well.
-# The access points are taken from the pin's V1 cuts and from the point
-# that the route stage chose.
-proc placed_rect {inst rect} {
-  lassign $rect x0 y0 x1 y1
+proc pkx::tree_buffer {inst} {
   set master [$inst getMaster]
-  set width [$master getWidth]
-  set height [$master getHeight]
-  switch [$inst getOrient] {
-    R0 {}
-    MX { lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1 }
-    MY { lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1 }
-    R180 {
-      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
-      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
-    }
-    default { pkx::fail "placed_rect: orientation [$inst getOrient] of [$inst getName]" }
-  }
-  lassign [$inst getLocation] x y
-  return [list [expr {$x0 + $x}] [expr {$y0 + $y}] [expr {$x1 + $x}] [expr {$y1 + $y}]]
+  if {![string match BUF* [$master getName]]} { return 0 }
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL"} { return 0 }
+  return [expr {[[$output getNet] getSigType] eq "CLOCK"}]
 }
 
-# True when an edge of a worker box at any offset falls inside the span
-# low to high of a pin shape but outside the span of its access points.
-proc cut_off {low high points first last} {
-  set gcell 570
-  set size 7
-  set step [expr {$gcell * $size}]
-  set ap_low [expr {[llength $points] ? [tcl::mathfunc::min {*}$points] : $high + 1}]
-  set ap_high [expr {[llength $points] ? [tcl::mathfunc::max {*}$points] : $low - 1}]
-  for {set offset 0} {$offset > -$size} {incr offset -1} {
-    set base [expr {$gcell * $offset}]
-    set edge [expr {$base + int(ceil(double($low - $base) / $step)) * $step}]
-    for {} {$edge <= $high} {incr edge $step} {
-      if {$edge > $first && $edge < $last && ($edge < $ap_low || $edge > $ap_high)} { return 1 }
+# A dummy load of the tree builder: a cell on a clock net whose outputs
+# drive nothing.
+proc pkx::dummy_load {inst} {
+  set master [$inst getMaster]
+  if {[$master isSequential] || [$master isBlock]} { return 0 }
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    incr outputs
+    if {[$iterm getNet] ne "NULL"} { return 0 }
+  }
+  return [expr {$outputs > 0}]
+}
+
+# A tile's clock pin on net or below it, through tree buffers. The SRAMs,
+# also blocks, hang on the register tree (flow/pkx_top/clock.tcl) and are
+# mended with it.
+proc pkx::reaches_tile {net} {
+  set nets [list $net]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "pkx_tile"} { return 1 }
+      if {[pkx::tree_buffer $inst]} { lappend nets [[$inst findITerm Y] getNet] }
     }
   }
   return 0
 }
 
-set die [$block getDieArea]
-set edge_nets 0
-foreach inst [$block getInsts] {
-  if {[string match FILL_* [$inst getName]]} continue
-  lassign [$inst getLocation] inst_x inst_y
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [dict exists $touched [$net getName]]} continue
-    set shapes {}
-    set xs {}
-    set ys {}
-    foreach mpin [[$iterm getMTerm] getMPins] {
-      foreach box [$mpin getGeometry] {
-        set layer [$box getTechLayer]
-        set rect [placed_rect $inst [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]]
-        if {[$layer getType] eq "CUT"} {
-          lassign $rect x0 y0 x1 y1
-          lappend xs [expr {($x0 + $x1) / 2}]
-          lappend ys [expr {($y0 + $y1) / 2}]
-        } elseif {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] >= 2} {
-          lappend shapes [list [$layer getDirection] $rect]
-        }
+proc pkx::pin_slew {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set slew [get_property $pin slew_max]
+  if {![string is double -strict $slew]} { pkx::fail "no slew at [get_full_name $pin]" }
+  return $slew
+}
+
+# The worst load slew of every tree net, {slew load} in ps.
+proc pkx::clock_net_slews {} {
+  set slews [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set worst 0.0
+    set where ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set slew [pkx::pin_slew $iterm]
+      if {$slew > $worst} {
+        set worst $slew
+        set where [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
       }
     }
-    if {![llength $shapes]} continue
-    foreach point [$iterm getPrefAccessPoints] {
-      lassign [$point getPoint] x y
-      lappend xs [expr {$x + $inst_x}]
-      lappend ys [expr {$y + $inst_y}]
+    dict set slews [$net getName] [list $worst $where]
+  }
+  return $slews
+}
+
+set slews_before [pkx::clock_net_slews]
+set candidates {}
+foreach name [lsort [dict keys $slews_before]] {
+  lassign [dict get $slews_before $name] slew where
+  if {$slew <= $eco_clock_slew_ps} continue
+  set net [$block findNet $name]
+  set driver ""
+  set loads {}
+  set dummies {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+      continue
     }
-    foreach shape $shapes {
-      lassign $shape direction rect
-      lassign $rect x0 y0 x1 y1
-      if {$direction eq "HORIZONTAL"} {
-        set exposed [cut_off $x0 $x1 $xs [$die xMin] [$die xMax]]
-      } else {
-        set exposed [cut_off $y0 $y1 $ys [$die yMin] [$die yMax]]
-      }
-      if {$exposed} {
-        dict set touched [$net getName] $net
-        incr edge_nets
-        break
-      }
+    set inst [$iterm getInst]
+    if {[pkx::dummy_load $inst]} {
+      lappend dummies $inst
+      continue
     }
+    lassign [$iterm getAvgXY] found x y
+    if {!$found} { pkx::fail "eco: no location for a pin on $name" }
+    lappend loads [list $iterm $x $y]
+  }
+  set reason ""
+  if {$driver eq "" || ![pkx::tree_buffer [$driver getInst]]} {
+    set reason "not driven by a tree buffer"
+  } elseif {[llength [$net getBTerms]]} {
+    set reason "on a port"
+  } elseif {[llength $loads] < $eco_clock_min_loads} {
+    set reason "[llength $loads] loads"
+  } elseif {[pkx::reaches_tile $net]} {
+    set reason "a tile's clock pin at or below it"
+  }
+  if {$reason ne ""} {
+    puts [format "eco: %s %.1f ps at %s left: %s" $name $slew $where $reason]
+    continue
+  }
+  lappend candidates [list $net $driver $loads $dummies $slew $where]
+}
+
+set hold_pins [dict create]
+foreach {mode out channel} $hold_readings {
+  if {[catch {close $channel} result]} { pkx::fail "tile-fed hold reading in the $mode mode: $result (see its log)" }
+  if {![file exists $out]} { pkx::fail "tile-fed hold reading in the $mode mode wrote no $out" }
+  set handle [open $out]
+  foreach line [split [string trim [read $handle]] \n] {
+    if {$line eq ""} continue
+    lassign [split $line \t] name slack
+    if {![dict exists $hold_pins $name] || $slack < [dict get $hold_pins $name]} { dict set hold_pins $name $slack }
+    puts "eco: $name reads $slack ps of hold at FF in the $mode mode, fed straight from a tile"
+  }
+  close $handle
+}
+
+# EDITS
+# The global route's adjustments on M2 and M3 are those of the global-route
+# stage (flow/pkx_top/groute.tcl).
+set before [pkx::eco_start [list $min_routing_layer $max_routing_layer $min_clock_layer $layer_adjustment] {M2 0.5 M3 0.35}]
+set reach [ord::microns_to_dbu $eco_clock_reach_um]
+set mended {}
+foreach candidate $candidates {
+  lassign $candidate net driver loads dummies slew where
+  set inst [$driver getInst]
+  set master [$inst getMaster]
+  set half_x [expr {[$master getWidth] / 2}]
+  set half_y [expr {[$master getHeight] / 2}]
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $loads]
+  set cut [expr {[llength $sorted] / 2}]
+  set halves {}
+  foreach group [list [lrange $sorted 0 [expr {$cut - 1}]] [lrange $sorted $cut end]] {
+    set x 0
+    set y 0
+    foreach load $group {
+      incr x [lindex $load 1]
+      incr y [lindex $load 2]
+    }
+    set x [expr {$x / [llength $group]}]
+    set y [expr {$y / [llength $group]}]
+    lassign [$inst getLocation] driver_x driver_y
+    set distance [expr {abs($x - $driver_x - $half_x) + abs($y - $driver_y - $half_y)}]
+    lappend halves [list $distance $x $y $group]
+  }
+  set halves [lsort -real -index 0 $halves]
+  lassign [lindex $halves 0] distance x y
+  set moved 0.0
+  if {$distance > $reach} {
+    $inst setLocation [expr {$x - $half_x}] [expr {$y - $half_y}]
+    $inst setPlacementStatus PLACED
+    set dummy_x [expr {$x + $half_x}]
+    foreach dummy $dummies {
+      $dummy setLocation $dummy_x [expr {$y - $half_y}]
+      $dummy setPlacementStatus PLACED
+      incr dummy_x [[$dummy getMaster] getWidth]
+    }
+    set moved [ord::dbu_to_microns $distance]
+  }
+  lassign [lindex $halves 1] far_distance far_x far_y far_group
+  set copy [odb::dbInst_create $block $master "[$inst getName]_eco"]
+  set copy_net [odb::dbNet_create $block "[$net getName]_eco"]
+  $copy_net setSigType CLOCK
+  if {[$net getNonDefaultRule] ne "NULL"} { $copy_net setNonDefaultRule [$net getNonDefaultRule] }
+  [$copy findITerm A] connect [[$inst findITerm A] getNet]
+  [$copy findITerm Y] connect $copy_net
+  foreach load $far_group {
+    set iterm [lindex $load 0]
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  $copy setLocation [expr {$far_x - $half_x}] [expr {$far_y - $half_y}]
+  $copy setPlacementStatus PLACED
+  lappend mended [list [$net getName] $copy_net [[$inst findITerm A] getNet] $slew $where]
+  puts [format "eco: %s %.1f ps at %s: %d loads kept by %s (moved %.1f um), %d on %s at %.1f, %.1f um" \
+    [$net getName] $slew $where [expr {[llength $loads] - [llength $far_group]}] [$inst getName] $moved \
+    [llength $far_group] [$copy getName] [ord::dbu_to_microns $far_x] [ord::dbu_to_microns $far_y]]
+}
+
+# insert_buffer appends a count to the names it is given, so each cell and
+# its net are renamed after.
+set hold_index 0
+foreach name [lsort [dict keys $hold_pins]] {
+  set buffer [sta::sta_to_db_inst [insert_buffer -load_pins [get_pins $name] \
+    -buffer_cell $eco_hold_cell -buffer_name eco_hold_$hold_index -net_name eco_hold_${hold_index}_net]]
+  $buffer rename eco_hold_$hold_index
+  [[$buffer findITerm Y] getNet] rename eco_hold_${hold_index}_net
+  puts [format "eco: eco_hold_%d (%s) ahead of %s, %.1f ps of hold at FF" $hold_index $eco_hold_cell $name [dict get $hold_pins $name]]
+  incr hold_index
+}
+
+set handle [open $pkx::reports/$eco_stage.rpt w]
+puts $handle "stage $eco_stage"
+puts $handle "input [file tail $eco_input]"
+puts $handle "clock_slew_threshold_ps $eco_clock_slew_ps"
+puts $handle "clock_nets_split [llength $mended]"
+puts $handle "tile_fed_hold_limit_ps $eco_tile_hold_ps"
+puts $handle "tile_fed_hold_cells $hold_index"
+dict for {name slack} $hold_pins { puts $handle "tile_fed_hold $name $slack" }
+if {![llength $mended] && !$hold_index} {
+  # Nothing to mend: the routed database goes on as it is.
+  puts $handle "clock_nets_over_threshold 0"
+  close $handle
+  pkx::save_stage $eco_stage
+  file copy -force $spef_before $pkx::block_dir/$eco_stage.spef
+  exit 0
+}
+pkx::eco_finish $eco_stage $before $supply_nets $handle
+
+# ROUTED SLEWS AFTER
+# The input net of each split driver has a load more, so it is read too.
+read_spef $pkx::block_dir/$eco_stage.spef
+set slews_after [pkx::clock_net_slews]
+foreach entry $mended {
+  lassign $entry name copy_net input_net slew where
+  foreach net_name [list $name [$copy_net getName] [$input_net getName]] {
+    set before_text "new"
+    if {[dict exists $slews_before $net_name]} {
+      set before_text [format %.1f [lindex [dict get $slews_before $net_name] 0]]
+    }
+    lassign [dict get $slews_after $net_name] after at
+    puts $handle [format "net %s slew_SS_ps %s -> %.1f at %s" $net_name $before_text $after $at]
   }
 }
-
-dict for {name net} $touched {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+set worst 0.0
+set worst_net ""
+dict for {name entry} $slews_after {
+  if {[lindex $entry 0] > $worst} {
+    set worst [lindex $entry 0]
+    set worst_net $name
+  }
 }
-puts "eco: $changed_cells cells new, resized or moved, $changed_nets nets on them and $edge_nets at worker edges rerouted"
-# The rerouted nets may leave a little overflow, which the detailed router
-# resolves.
-global_route -end_incremental -allow_congestion -congestion_report_file $pkx::reports/5_2_eco.congestion.rpt
-
-# DETAILED ROUTE
-# Once any net keeps its wires, the router's stock schedule makes its first
-# three passes over the whole die, about 25 minutes each at four threads
-# here. The ECO makes one such pass, which routes only the nets without
-# wires, and then the repair passes of the stock schedule, which work only
-# where violations are. The passes that rip up every net are left out, and
-# so are those at offset 0: the first pass leaves its new wires crossing
-# the box edges at that offset, on pins that the check above did not see.
-set drc_report $pkx::reports/5_2_eco.drc.rpt
-detailed_route -verbose 1 -output_drc $drc_report -single_step_dr
-drt::step_dr 7 0 3 8 0 8 0.95 3 1
-set first_violations [drt::detailed_route_num_drvs]
-set repair_passes {
-  -1 8 32 16 0   -2 8 32 16 0   -3 8 32 16 0   -4 8 32 16 0   -5 8 32 16 0
-  -6 8 32 16 0   -1 16 32 24 0  -2 16 32 24 0  -3 16 32 24 0  -4 16 32 24 0
-  -5 16 32 32 0  -6 16 32 32 0  -1 32 32 32 0  -2 32 32 80 0  -3 32 32 80 0
-  -4 32 32 80 0  -5 8 32 80 2   -6 32 32 80 0
-}
-foreach {offset drc_cost marker_cost fixed_cost mode} $repair_passes {
-  if {[drt::detailed_route_num_drvs] == 0} break
-  drt::step_dr 7 $offset 8 $drc_cost $marker_cost $fixed_cost 0.95 $mode 0
-}
-drt::step_end
-set handle [open $drc_report]
-set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-close $handle
-puts "eco: detailed route from $first_violations violations after its first pass to $violations"
-if {$violations} { pkx::fail "the ECO's detailed route left $violations violations, see $drc_report" }
-
-pkx::release_hold_cells
-global_connect
-utl::teeStringBegin
-set status [catch {check_placement -verbose} result]
-set messages [utl::teeStringEnd]
-if {$status} { pkx::fail "check_placement: $result" }
-
-pkx::save_stage 5_2_eco
-
-# TIMING AFTER
-# The database is saved, so the extraction may now rewrite the wires here.
-set spef $pkx::block_dir/5_2_eco.spef
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $pkx::platform/rcx_patterns.rules
-write_spef $spef
-foreach corner {SS FF} { read_spef -corner $corner $spef }
-pkx::timing_summary $pkx::reports/5_2_eco.after.rpt
-report_checks -path_delay max -group_path_count 10 -format end > $pkx::reports/5_2_eco.after_paths.rpt
-report_checks -path_delay min -group_path_count 10 -format end >> $pkx::reports/5_2_eco.after_paths.rpt
-
-set handle [open $pkx::reports/5_2_eco.rpt w]
-puts $handle "stage 5_2_eco"
-puts $handle "cells_changed $changed_cells"
-puts $handle "nets_rerouted $changed_nets"
-puts $handle "nets_rerouted_at_worker_edges $edge_nets"
-puts $handle "route_violations_first_pass $first_violations"
-puts $handle "route_violations $violations"
-puts $handle [format "setup_wns_before_ps %.1f" [sta::time_sta_ui [lindex $slack_before 0]]]
-puts $handle [format "hold_wns_before_ps %.1f" [sta::time_sta_ui [lindex $slack_before 1]]]
-puts $handle [format "setup_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd max]]]
-puts $handle [format "hold_wns_ps %.1f" [sta::time_sta_ui [sta::worst_slack_cmd min]]]
+puts $handle [format "worst_clock_net_slew_SS_ps %.1f %s" $worst $worst_net]
+puts $handle "stage_seconds [expr {[clock seconds] - $pkx::eco_started}]"
 close $handle

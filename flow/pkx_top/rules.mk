@@ -28,7 +28,7 @@ $(eval $(call content_stamp,$(TOP_DIR)/stamps/clock_repair.md5,flow/pkx_top/cloc
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/groute.md5,flow/pkx_top/groute.tcl flow/pkx_top/hold_cells.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/route.md5,flow/lib/route.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/final.md5,flow/lib/final.tcl))
-$(eval $(call content_stamp,$(TOP_DIR)/stamps/eco.md5,flow/pkx_top/eco.tcl flow/pkx_top/hold_cells.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/eco.md5,flow/pkx_top/eco.tcl flow/pkx_top/eco_hold.tcl flow/eco/eco.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/vt_eco.md5,flow/pkx_top/vt_eco.tcl flow/pkx_top/skew_eco.tcl flow/pkx_top/clock_sinks.tcl flow/pkx_top/vt_reading.tcl))
 
 $(TOP_DIR)/stamps/views.md5: | $(TILE_VIEWS)
@@ -103,30 +103,28 @@ $(TOP_DIR)/5_route.odb: OPENROAD := openroad -no_init -no_splash -exit -threads 
 $(TOP_DIR)/5_route.odb: $(TOP_DIR)/5_1_groute.odb $(TOP_DIR)/stamps/route.md5
 	$(call openroad_stage,$(TOP),$(TOP_DIR),5_route,flow/lib/route.tcl)
 
-# ECO
-# The last setup and hold misses are repaired on the routed database, with
-# extracted parasitics, and only the nets of new, resized or moved cells
-# are routed again.
+# CLOCK NET ECO
+# The slowest nets of the routed register tree are split, the flops that a
+# tile drives straight get a hold cell where their hold at FF is short,
+# and only the nets of the new, moved and reconnected cells are routed
+# again (flow/pkx_top/eco.tcl).
 $(TOP_DIR)/5_2_eco.odb: NUM_THREADS := $(TOP_ROUTE_THREADS)
 $(TOP_DIR)/5_2_eco.odb: OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS)
 $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/stamps/eco.md5
 	$(call openroad_stage,$(TOP),$(TOP_DIR),5_2_eco,flow/pkx_top/eco.tcl)
 
 # VT ECO
-# The last hold misses are mended by Vt swaps on the routed database,
-# which need no routing (flow/pkx_top/vt_eco.tcl); before them the core
-# clock's tree is balanced by Vt swaps of its own cells
-# (flow/pkx_top/skew_eco.tcl, with the tile figures of the skew plan
-# below).
+# The last hold misses are mended by Vt swaps on the database of the clock
+# net ECO, which need no routing (flow/pkx_top/vt_eco.tcl); before them
+# the core clock's tree is balanced by Vt swaps of its own cells
+# (flow/pkx_top/skew_eco.tcl).
 $(TOP_DIR)/5_2_vt.odb: NUM_THREADS := $(TOP_ROUTE_THREADS)
 $(TOP_DIR)/5_2_vt.odb: OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS)
-$(TOP_DIR)/5_2_vt.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/stamps/vt_eco.md5
-	$(call openroad_stage,$(TOP),$(TOP_DIR),5_2_vt,flow/pkx_top/vt_eco.tcl)
+$(TOP_DIR)/5_2_vt.odb: $(TOP_DIR)/5_2_eco.odb $(TOP_DIR)/stamps/vt_eco.md5
+	$(call openroad_stage,$(TOP),$(TOP_DIR),5_2_vt,flow/pkx_top/vt_eco.tcl,VT_FROM=5_2_eco)
 
-# The final stage takes the database of the Vt ECO. The ECO stage with
-# new cells and routing does not route clean yet (see the README);
-# TOP_FINAL_FROM=5_2_eco puts it in, and TOP_FINAL_FROM=5_route leaves
-# both out.
+# The final stage takes the database of the Vt ECO; TOP_FINAL_FROM names
+# another stage for a trial (5_route leaves both ECO stages out).
 TOP_FINAL_FROM ?= 5_2_vt
 $(TOP_DIR)/6_final.odb: $(TOP_DIR)/$(TOP_FINAL_FROM).odb $(TOP_DIR)/stamps/final.md5
 	$(call openroad_stage,$(TOP),$(TOP_DIR),6_final,flow/lib/final.tcl,FINAL_FROM=$(TOP_FINAL_FROM))

@@ -23,18 +23,20 @@ set vt_rounds 6
 # EXTRACTION
 # As in the ECO stage: extract_parasitics rewrites the wires of the
 # database it runs in, so the SPEF comes from a session of its own and
-# this session keeps the router's wires.
+# this session keeps the router's wires. The input is the clock net ECO's
+# database (VT_FROM).
+set vt_from [expr {[info exists ::env(VT_FROM)] ? $::env(VT_FROM) : "5_route"}]
 set spef $pkx::block_dir/5_2_vt.before.spef
 set script $pkx::block_dir/5_2_vt.extract.tcl
 set handle [open $script w]
-puts $handle "read_db $pkx::block_dir/5_route.odb"
+puts $handle "read_db $pkx::block_dir/$vt_from.odb"
 puts $handle "define_process_corner -ext_model_index 0 X"
 puts $handle "extract_parasitics -ext_model_file $pkx::platform/rcx_patterns.rules"
 puts $handle "write_spef $spef"
 close $handle
 file delete $spef
 if {[catch {exec openroad -no_init -no_splash -exit -threads $pkx::threads $script >@ stdout 2>@ stderr} result]} {
-  pkx::fail "extraction of 5_route.odb: $result"
+  pkx::fail "extraction of $vt_from.odb: $result"
 }
 if {![file exists $spef]} { pkx::fail "extraction wrote no $spef" }
 
@@ -46,7 +48,7 @@ dict set macro_libs TT [list \
   $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
   $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
   $tile_views/pkx_tile_TT.lib]
-pkx::open_stage 5_route ""
+pkx::open_stage $vt_from ""
 source $pkx::platform/liberty_suppressions.tcl
 define_corners {*}$corners
 foreach corner $corners {
