@@ -1,0 +1,47 @@
+source flow/lib/platform.tcl
+source flow/lib/stage.tcl
+source flow/lib/closure.tcl
+source flow/pkx_top/setup.tcl
+
+# HOLD READING (run by flow/pkx_top/hold_eco.tcl)
+# One corner and one mode a session, as sign-off reads: every hold
+# endpoint but the output ports under ECO_HOLD_LIMIT ps, with its slack.
+# The shift enable is held by the mode, and the clock gates' SE low in
+# the shift mode, as in flow/pkx_top/vt_reading.tcl.
+set db $::env(ECO_HOLD_DB)
+set spef $::env(ECO_HOLD_SPEF)
+set corner $::env(ECO_HOLD_CORNER)
+set mode $::env(ECO_HOLD_MODE)
+set limit $::env(ECO_HOLD_LIMIT)
+set out $::env(ECO_HOLD_OUT)
+dict set macro_libs TT [list \
+  $::env(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+  $::env(PLATFORM_DIR)/lib/NLDM/fakeregfile_64x64.lib \
+  $tile_views/pkx_tile_TT.lib]
+
+read_db $db
+source $pkx::platform/liberty_suppressions.tcl
+foreach lib [concat [pkx::liberty_files $corner] [dict get $macro_libs $corner]] { read_liberty $lib }
+pkx::setup_tools
+read_spef $spef
+unset -nocomplain ::env(PKX_REGISTER_HOLD_MARGIN)
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+pkx::read_constraints $sdc
+if {$mode eq "shift"} {
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
+}
+
+set rows {}
+foreach path_end [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $limit] {
+  set pin [$path_end pin]
+  if {[$pin is_top_level_port]} continue
+  set slack [sta::time_sta_ui [$path_end slack]]
+  if {$slack < $limit} { lappend rows [list [get_full_name $pin] $slack] }
+}
+set handle [open $out.partial w]
+foreach row [lsort -real -index 1 $rows] { puts $handle [format "%s\t%.1f" {*}$row] }
+close $handle
+file rename -force $out.partial $out
+puts "hold reading: [llength $rows] endpoints under $limit ps at $corner in the $mode mode"
