@@ -36,6 +36,8 @@ r19   a02af49, then 314c84a and   clean clone, three passes   PASS, 26  FAIL on 
 r24   508895c, b68ab5b, 6c6d659,  clean clone, four passes,   PASS, 26  FAIL on   23 of 24, flat timing fails on
       3c6abf4                     r23's tile                  checks    slew and  insertion, skew and hold at FF
                                                                         slack
+r25   c854223, 1575bfe, f7a24bc   r24's build to the route,   PASS, 27  PASS, 29  23 of 24, flat timing fails on
+                                  then the ECO stages         checks    checks    insertion and hold at FF
 ====  ==========================  ==========================  ========  ========  ================================
 
 r16 is the only clean build that passed sign-off at both levels, and it
@@ -59,6 +61,15 @@ reads SIGNOFF FAIL, on two sections:
 Flat timing fails on insertion (620.4 ps against 595 ps), on skew
 (115.2 ps against 100 ps) and on hold at FF in both modes (-1.4 ps). The
 figures are in `Final run r24`_.
+
+r25 (``runs/r25_eco.rst``) adds the ECO stages with routing to the top's
+flow and ran ``make signoff`` on r24's databases up to the detailed route.
+The clock net ECO took the net that failed the slew limit from 324.5 to
+53.9 ps, the hold ECO and the Vt ECO left hold at +5.4 ps at FF in the
+top's reading, and flat skew passes at 91.6 ps. Both levels read SIGNOFF PASS, the tile with 27 checks and the top with 29. Flat timing
+still fails on insertion (613.6 ps) and on hold at FF (-0.7 ps at one
+endpoint), so 23 of the 24 own checks pass. r25 is not a clean build: its
+stages up to the route are r24's, hard-linked with their stamps.
 
 Design at sign-off
 ------------------
@@ -500,6 +511,7 @@ r18, cce089f (second plan)      632.3 ps    140.1 ps    492.2 ps
 r20, f857eac (skew swaps)       580.4 ps    94.5 ps     486.0 ps
 r19, 2316917                    586.4 ps    94.4 ps     492.0 ps
 r24, 3c6abf4                    620.4 ps    115.2 ps    505.2 ps
+r25, f7a24bc (ECO stages)       613.6 ps    91.6 ps     522.0 ps
 ==============================  ==========  ==========  ==================
 
 In r09 the SRAM clock pins hung on leaves of the register tree, and one
@@ -545,6 +557,15 @@ On r24's tree 3 swaps took skew from 130.2 to 115.2 ps by moving the
 earliest sink from 490.2 to 505.2 ps. The latest sink, an SRAM clock pin
 at 620.4 ps, can't be made earlier by a swap, so r24 misses insertion by
 25.4 ps and skew by 15.2 ps.
+
+In r25 the clock net ECO split the four register-tree nets over 140 ps of
+routed slew (``clknet_5_1_0``, ``5_10_0``, ``5_7_0`` and ``5_13_0`` of
+``clk_regs``), which held the latest sinks: the routed tree read 491.2 to
+614.0 ps before the skew swaps and 14 swaps took the earliest to 522.0 ps,
+so flat skew passes at 91.6 ps. The latest sinks are now the read-data
+flops of ``g_line_buffer[3]`` at 613.6 ps, behind a gate on
+``delaynet_18_clk``, a three-load net of the tiles' tree that the stage
+does not split; insertion misses by 18.6 ps.
 
 A swap moves a branch by one flavour step, 4 to 17 ps on these trees, and
 can't add more delay than the RVT flavours of its cells give. The stage
@@ -624,6 +645,7 @@ r20, f857eac               28.5 ps     ``u_drain.r[59]``
 r19, 2316917               41.0 ps     46.5 ps at FF, ``u_drain.r[58]``
 r24, 3c6abf4               30.1 ps     31.9 ps at FF, ``u_drain.r[457]``, 608
                                        registers
+r25, f7a24bc               38.9 ps     at most, over the corners
 =========================  ==========  ==========================================
 
 The clock stage judges its port taps on global-route parasitics over the
@@ -661,6 +683,7 @@ r16, 7cce67e               32.6 ps
 r17, 78035de               41.4 ps
 r19, 2316917               32.2 ps
 r24, 3c6abf4               44.3 ps         ``u_feeder.window_newest[3]``
+r25, f7a24bc               44.5 ps
 =========================  ==============  ==================================================
 
 The fixes were an SRAM clock buffer of its own (7f0a7f4), leaf buffers
@@ -688,6 +711,8 @@ r20, f857eac      +5.4 ps                              +4.2 ps (first try -0.3 p
 r19, 2316917      +3.5 ps                              +3.5 ps
 r24, 3c6abf4      +5.5 ps                              -1.4 ps (``u_tile_4/st_wr_data[85]``
                                                        into ``u_spine_column_2.r[85]``)
+r25, f7a24bc      +5.4 ps                              -0.7 ps (``u_tile_2/st_wr_data[102]``
+                                                       into ``u_spine_column_1.r[102]``)
 ================  ===================================  ===================================
 
 In the tile, a hold margin of 10 ps left +3 ps at FF, and 20 ps with
@@ -831,37 +856,75 @@ flow agrees with sign-off to 0.1 ps. Coverage read 87.2% of lines and
 constant functions and the unreachable amplitude clamp, each with its
 reason, and read 100% of the counted lines and branches and SIGNOFF PASS.
 
-The ECO stage with routing
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+The ECO stages with routing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``flow/pkx_top/eco.tcl`` adds cells and routes them again. In r09 its
-extraction in the stage's own session rewrote the router's wires, and
-detailed routing began from about 411,000 violations. With extraction in
-a session of its own (7e3b753) its detailed route on r10 stood at 5,420
-violations after a 32-minute first pass and 4,055 after 10 minutes of the
-first repair pass, at 27 GB, and it was stopped. At this size it would
-cost about as much as a full route. It is not in the flow, and
-``TOP_FINAL_FROM=5_2_eco`` names it. The Vt ECO stage, which changes no
-wire, mends the routed database instead.
+The top's first ECO stage with routing (r09, r10) repaired timing on the
+routed top and routed the changed nets again. Its extraction in the
+stage's own session rewrote the router's wires (about 411,000 violations
+in r09); with extraction in a session of its own (7e3b753) its detailed
+route on r10 stood at 5,420 violations after a 32-minute first pass and
+was stopped. The stages of c854223 and 1575bfe (``flow/eco/eco.tcl``)
+route only the nets of new, moved and reconnected cells: one detailed
+pass over the die, which routes the nets without wires, and then the
+router's repair passes, which work around the violations that the pass
+leaves (on the top, 474 and 525 after the pass, 0 after the repair
+passes). A net that stops the router with DRT-1231 loses its wires and
+the route runs again, at most four times; no run needed that.
+
+==========================  ==========  ========  =========  ===========  ==========
+stage (run)                 changes     nets      seconds    memory       violations
+==========================  ==========  ========  =========  ===========  ==========
+``5_2_eco`` (r25, top)      4 nets      110       3,593      25.8 GB      0
+                            split, 49
+                            hold cells
+``5_2_hold`` (r25, top)     276 hold    466       3,595      25.9 GB      0
+                            cells
+``tile-final-eco`` (r25,    1 hold      2         887        11.3 GB      0
+on r23's signed-off tile)   cell
+==========================  ==========  ========  =========  ===========  ==========
+
+The top's stages run at 8 threads and the tile's at 4. ``5_2_eco`` splits
+every register-tree net over 140 ps of routed slew at SS with four loads
+or more (r24's ``clknet_5_1_0_clk_regs``: 324.5 ps before, 53.9 ps after)
+and puts a hold cell ahead of each flop data pin that a tile drives
+straight with under 15 ps of hold at FF. ``5_2_hold`` reads hold on that
+database one corner and one mode a session and puts chains of hold cells
+ahead of every endpoint under 8 ps, since the split nets move their sinks
+earlier and the paths from them lose hold (r25a, without the stage:
+-17.0 ps at FF after the Vt ECO). The tile's ECO moved its worst FF hold
+endpoint from +11.2 to +30.0 ps and the tile's worst FF hold from +11.2
+to +13.1 ps, with setup at SS unchanged (+63.1 ps). Figures in
+``runs/r25_eco.rst``.
+
+The failure branches of these stages (router violations left, a rerouted
+net without wire, an antenna violation, negative slack after the tile's
+ECO) were not driven by a bad input; each run here passed them.
 
 Failed, waived and unchecked
 ----------------------------
 
-Failed in the latest clean build (r24, 3c6abf4):
+Failed in the latest build (r25, f7a24bc, on r24's databases up to the
+route):
 
-* The top's electrical section: 4 clock leaf buffer inputs over the
-  320 ps slew limit at SS and TT and 5 at FF, the worst 337.0 ps
-  (``clkbuf_leaf_242_clk_regs/A`` at FF). The Vt ECO stage's slew section
-  made 2 swaps and left 6 pins over in its own reading.
-* The top's slack section, on the row for setup at SS that
-  ``signoff/pending`` still holds, although that setup now passes.
-* Flat insertion, 620.4 ps against 595 ps, at an SRAM clock pin.
-* Flat skew, 115.2 ps against 100 ps.
-* Flat hold at FF in both modes, -1.4 ps from ``u_tile_4/st_wr_data[85]``
-  into ``u_spine_column_2.r[85]``.
+* Flat insertion, 613.6 ps against 595 ps, at the read-data flops of
+  ``g_line_buffer[3]``, behind a clock gate on ``delaynet_18_clk`` (three
+  clock gates on 57.7 fF, 94.7 ps to the next buffer), which the clock
+  net ECO leaves for its four-load floor.
+* Flat hold at FF in both modes, -0.7 ps from ``u_tile_2/st_wr_data[102]``
+  into ``u_spine_column_1.r[102]`` through the top's hold cell
+  ``hold17719`` (HB4xp67 in RVT, so no Vt swap is left). The top's own
+  reading with the tile's views is +5.4 ps, and the ECO's 15 ps margin for
+  the views covers only the pins that a tile drives with no top cell
+  between.
 
-r19's two setup misses (the top's -3.4 ps and flat -9.0 ps at SS) pass in
-r24, at +18.9 ps in both.
+Failed in the latest clean build (r24, 3c6abf4) and passing in r25: the
+top's electrical section (one clock net at 337.0 ps against 320 ps), its
+slack section (a stale pending row), flat skew (115.2 ps, 91.6 ps in r25)
+and flat hold at FF (-1.4 ps into ``u_spine_column_2.r[85]``, which the
+tile-fed hold cells of ``5_2_eco`` mend). r19's two setup misses (the
+top's -3.4 ps and flat -9.0 ps at SS) pass in r24, at +18.9 ps in both,
+and in r25 at +18.8 ps.
 
 Open against the plan or with little margin:
 
@@ -874,8 +937,10 @@ Open against the plan or with little margin:
   up to the skew plan's database and differ from the tree repair on, by
   one mirrored cell. The tile's detailed route at 8 threads differed
   between r10 and r16 and repeated in r19.
-* The ECO stage with routing is not in the flow, so the 3,087 hold cells
-  that could go stay (r24).
+* The hold cells that the tree no longer needs (3,087 of 8,958 in r24)
+  stay: the ECO stages with routing are in the flow (r25), but none
+  removes cells yet.
+* The ECO stages' failure branches were not driven by a bad input.
 
 Waived, each with its reason in the configuration or the SDC:
 
@@ -915,6 +980,8 @@ Not checked, or checked only in part:
   on a clock stage whose stamp was rewritten by hand.
 * r24 ran in four passes at four commits, and its tile was built at
   c687bd8 in r23. No single pass from synthesis at one commit was made.
+  r25 ran its ECO stages, Vt ECO, final stage and sign-off at three
+  commits (c854223, 1575bfe, f7a24bc) on r24's databases up to the route.
 * The flat figures move with small input changes (r15 against r16).
 
 Surviving mutants

@@ -191,6 +191,15 @@ stage bring it to 94.4 ps on r19 and 94.5 ps on r20, and these views come
 from neither. Inside the tile, |tile_run|'s flat reading puts the flops
 184 to 206 ps after the tile's clock pin at 32 ps of pin slew.
 
+r25, the latest top that reads SIGNOFF PASS, with the ECO stages with
+routing, reads 522.0 to 613.6 ps flat at SS over 45,356 sinks: 91.6 ps of
+skew, and 18.6 ps over the insertion limit at the read-data flops of
+``g_line_buffer[3]`` (``runs/r25_eco.rst``). Its sign-off mean arrival at
+``clk`` is 521.3 ps at SS, 410.0 ps at TT and 352.2 ps at FF. ``make
+handoff`` wrote the views again from r25 (469 s), and ``make
+check-handoff-top`` passed at the three corners within 1.2 ps; the other
+figures of this document are still those of |top_run| and |tile_run|.
+
 Resets
 ------
 
@@ -336,12 +345,20 @@ A functional ECO goes as follows:
 #. The RTL change is a patch in ``eco/``, which ``make`` applies to a copy
    of the RTL. The copy is synthesized only to give the reference for
    equivalence.
-#. A script on ``6_final.odb`` adds or changes the cells. New cells are
-   placed next to the logic they join and legalized with every other cell
-   locked. Fill is taken out first and put back after. Only the nets of new,
-   resized or moved cells lose their wires and are routed again. The top's
-   ECO stage (``flow/pkx_top/eco.tcl``) repairs timing on the routed top in
-   this way and is the starting point, but it is not yet part of the flow.
+#. A script on ``6_final.odb`` adds or changes the cells, with the
+   procedures of ``flow/eco/eco.tcl``. New cells are placed next to the
+   logic they join and legalized with every other cell locked. Fill is
+   taken out first and put back after. Only the nets of new, resized,
+   moved or reconnected cells lose their wires and are routed again, by
+   incremental global routing and one detailed-routing pass over the die
+   followed by the router's repair passes, to zero violations. ``make
+   tile-final-eco ECO_FROM=<folder> ECO_OUT=<folder>`` runs the tile's
+   (``flow/pkx_tile/eco.tcl``, one hold cell ahead of the worst hold
+   endpoint at FF) into a folder of its own and times its input and its
+   output one corner a session; it is the template for a tile ECO. The
+   top's flow has such a stage of its own, ``5_2_eco``
+   (``flow/pkx_top/eco.tcl``), which splits its slowest clock nets and puts
+   hold cells ahead of the flops that a tile drives straight.
 #. The final stage extracts the layout, and the GDS is streamed. The ECO
    has its own sign-off configuration with the same limits, a ``[frozen]``
    table against the signed-off database, equivalence against the patched

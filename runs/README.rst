@@ -260,3 +260,23 @@ stage was not reached.
      - 0
      - -
      - -
+   * - r25a (in `r25 <r25_eco.rst>`_)
+     - c854223
+     - pkx_top
+     - clock net ECO with routing on r24's route, then the Vt ECO: hold -17.0 ps at FF on 18 endpoints, stopped before the final stage
+     - +18.8 (SS)
+     - 0
+     - -17.0 (FF)
+     - 0
+     - 0
+     - -
+   * - `r25 <r25_eco.rst>`_
+     - c854223, 1575bfe, f7a24bc
+     - both, W = 5
+     - r24's build to the route, the clock net and hold ECOs with routing, ``make signoff``: tile SIGNOFF PASS, top SIGNOFF PASS (29 checks); flat insertion 613.6 ps and FF hold -0.7 ps fail, flat skew 91.6 ps passes
+     - +18.8 (SS, top and flat)
+     - 0
+     - +5.4 (FF), +18.9 (SS) at the top; -0.7 (FF) flat
+     - 0
+     - 0
+     - see runs/signoff.csv
