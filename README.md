@@ -111,7 +111,8 @@ Each stage target saves a database under `build/`: `make tile-gds`,
 `tile-final-views`, `top-place`, `top-cts` (the clock tree, the skew plan
 stage `4_2_skew` and the tree's repair), `top-route-global`, `top-route`,
 `top-eco` (the clock net and tile-fed hold ECO with routing, `5_2_eco`),
-`top-vt-eco` and `top-gds`. `make tile-final-eco ECO_FROM=<folder>
+`top-hold-eco` (hold cells with routing, `5_2_hold`), `top-vt-eco` and
+`top-gds`. `make tile-final-eco ECO_FROM=<folder>
 ECO_OUT=<folder>` runs the tile's ECO with routing on a routed tile into a
 folder of its own. A stage is rebuilt when the content of its
 inputs changes; `md5sum -c build/pkx_*/stamps/*.md5` shows which. `make
