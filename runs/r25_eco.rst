@@ -159,6 +159,20 @@ The tree repair's repeatability
 mirrored). r24b's 16,903 came from the same input; the difference is
 intermittent and its cause was not found.
 
+Cell count by class
+-------------------
+
+``make top-cell-classes`` on r25's stage databases (the sign-off count
+leaves out macros, taps, fill and decap):
+
+================  =========  =========  ==========  ==========
+class             5_route    5_2_eco    5_2_hold    6_final
+================  =========  =========  ==========  ==========
+hold cells        8,958      9,007      9,283       9,283
+clock tree        891        895        895         895
+sign-off count    46,216     46,269     46,545      46,545
+================  =========  =========  ==========  ==========
+
 Sign-off
 --------
 
