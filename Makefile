@@ -231,6 +231,18 @@ tile-final-eco: | $(LIBS)
 	$(call eco_timing,$(TILE),after,FF)
 	@cat $(ECO_OUT)/reports/6_eco.rpt
 
+# The bad case: three hold cells ahead of the worst setup endpoint at SS
+# (63.1 ps of setup on r23's tile, about 30 ps a cell), which the reading
+# after the change must refuse.
+.PHONY: tile-final-eco-fails
+tile-final-eco-fails:
+	@if $(MAKE) --no-print-directory tile-final-eco ECO_PICK=setup ECO_CHAIN=3 > $(ECO_OUT).fails.log 2>&1; then \
+	  echo "tile-final-eco-fails: the ECO with three cells on the worst setup path was accepted"; exit 1; \
+	elif grep -q 'ps after the ECO' $(ECO_OUT).fails.log; then \
+	  grep 'ps after the ECO' $(ECO_OUT).fails.log | head -n 1; \
+	  echo "tile-final-eco-fails: the reading after the ECO refused it, as it must"; \
+	else tail -n 20 $(ECO_OUT).fails.log; echo "tile-final-eco-fails: failed before the reading after the ECO"; exit 1; fi
+
 # FLOORPLAN CHECK
 CHECK_FLOORPLAN = $(OPENROAD) flow/check_floorplan.tcl
 

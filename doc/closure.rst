@@ -897,9 +897,11 @@ endpoint from +11.2 to +30.0 ps and the tile's worst FF hold from +11.2
 to +13.1 ps, with setup at SS unchanged (+63.1 ps). Figures in
 ``runs/r25_eco.rst``.
 
-The failure branches of these stages (router violations left, a rerouted
-net without wire, an antenna violation, negative slack after the tile's
-ECO) were not driven by a bad input; each run here passed them.
+``make tile-final-eco-fails`` drives the tile ECO's reading after the
+change with a bad input: three hold cells on the worst setup path read
+-41.0 ps at SS, and the target refuses them. The other failure branches
+(router violations left, a rerouted net without wire, an antenna
+violation) were not driven by a bad input; each run here passed them.
 
 Failed, waived and unchecked
 ----------------------------
@@ -940,7 +942,9 @@ Open against the plan or with little margin:
 * The hold cells that the tree no longer needs (3,087 of 8,958 in r24)
   stay: the ECO stages with routing are in the flow (r25), but none
   removes cells yet.
-* The ECO stages' failure branches were not driven by a bad input.
+* The ECO stages' checks on the route (violations left, a net without
+  wire, antennas) were not driven by a bad input; the tile ECO's reading
+  after the change was (``make tile-final-eco-fails``).
 
 Waived, each with its reason in the configuration or the SDC:
 

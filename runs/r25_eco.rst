@@ -148,7 +148,16 @@ same endpoint, setup SS                     +841.0 ps   +796.3 ps
 ==========================================  ==========  ==========
 
 One HB1xp67 (RVT), 2 cells changed, 2 nets routed again, 41 nets rewired
-beside them, 0 violations, 887 s at 4 threads, 11.3 GB at most.
+beside them, 0 violations, 887 s at 4 threads, 11.3 GB at most (at
+c854223). Run again with the script that takes the bad case, it gave the
+same figures (1,076 s beside the bad case, 11.4 GB).
+
+The bad case, ``make tile-final-eco-fails``, puts three HB1xp67 cells
+ahead of the worst setup endpoint at SS (``st_wr_data[73]/D``, +63.1 ps);
+the route is clean and the reading after the change refuses it::
+
+  ERROR: setup_wns_SS_ps is -41.0 ps after the ECO
+  tile-final-eco-fails: the reading after the ECO refused it, as it must
 
 The tree repair's repeatability
 -------------------------------

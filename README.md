@@ -89,7 +89,9 @@ Open (figures and causes in `doc/closure.rst` and the run records):
   IR budget) was not analysed further.
 - Six mutants survive the sign-off's mutant check at the ports; own checks
   (`check-clock-gates`, `check-reciprocal-sweep`) catch their changes.
-- The ECO stages' failure branches were not driven by a bad input.
+- The ECO stages' checks on the route (violations left, a net without
+  wire, antennas) were not driven by a bad input; the tile ECO's reading
+  after the change is (`make tile-final-eco-fails`).
 - Release 1.0 has not been cut.
 
 ## Testing
