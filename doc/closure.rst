@@ -1138,9 +1138,12 @@ be6cc0f     932 s
 64a92f9     1,142 s     at low priority beside the top's detailed route
 729eb7e     905 s
 78035de     875 s       beside the top's tree repair and global route
+f6d918c     676 s
+c854223     829 s       beside the top's clock net ECO
+407d171     797 s
 ==========  ==========  =====================================================
 
-The aim is 20 minutes. No time was recorded after 78035de.
+The aim is 20 minutes.
 
 Final run r24
 -------------

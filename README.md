@@ -103,8 +103,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both
 levels beside the tile's flow through detailed placement and its floorplan
 check, then the four-state reset simulation with its bad case and
-`signoff run --early` at both levels. On a clean clone it took 829 s at
-c854223 beside the top's ECO stage, 676 s at f6d918c and 796 s at 79fc760
+`signoff run --early` at both levels. On a clean clone it took 797 s at
+407d171, 829 s at c854223 beside the top's ECO stage and 676 s at f6d918c
 (15 cores).
 
 ## Flow
