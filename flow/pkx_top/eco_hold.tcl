@@ -3,12 +3,16 @@ source flow/lib/stage.tcl
 source flow/lib/closure.tcl
 source flow/pkx_top/setup.tcl
 
-# TILE-FED HOLD READING (run by flow/pkx_top/eco.tcl)
+# TILE-LAUNCHED HOLD READING (run by flow/pkx_top/eco.tcl)
 # One corner and one mode a session, as sign-off reads: the data pins of
-# top flops that a tile's output pin drives with no top cell between,
-# and their hold slack, for those under ECO_HOLD_LIMIT ps. The shift
-# enable is held by the mode, and the clock gates' SE low in the shift
-# mode, as in flow/pkx_top/vt_reading.tcl.
+# top flops whose hold paths run through a tile's output pin, and the
+# worst such path's slack, for those under ECO_HOLD_LIMIT ps. r24's miss
+# came straight from a tile pin; r25's (u_spine_column_1.r[102], -0.7 ps
+# flat against +5.4 ps with the tile's views) ran through a top hold cell
+# after the pin, so the reading takes every path through a tile output,
+# with or without top cells on it. The shift enable is held by the mode,
+# and the clock gates' SE low in the shift mode, as in
+# flow/pkx_top/vt_reading.tcl.
 set db $::env(ECO_HOLD_DB)
 set spef $::env(ECO_HOLD_SPEF)
 set corner $::env(ECO_HOLD_CORNER)
@@ -30,30 +34,30 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_pins -of_objects $gates -filter "lib_pin_name == SE"]
 }
 
-set block [ord::get_db_block]
-set fed 0
-set rows {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isSequential]} continue
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
-    set from_tile 0
-    foreach other [[$iterm getNet] getITerms] {
-      if {[$other isOutputSignal] && [[[$other getInst] getMaster] getName] eq "pkx_tile"} { set from_tile 1 }
-    }
-    if {!$from_tile} continue
-    incr fed
-    set name [$inst getName]/[[$iterm getMTerm] getName]
-    set pin [get_pins -quiet $name]
-    if {$pin eq ""} { pkx::fail "no timer pin for $name" }
-    set slack [get_property $pin slack_min]
-    if {![string is double -strict $slack] || abs($slack) > 1e6} continue
-    if {$slack < $limit} { lappend rows [list $name $slack] }
+set tiles [get_cells -quiet -filter "ref_name == pkx_tile" *]
+if {![llength $tiles]} { pkx::fail "no pkx_tile cell at the top" }
+set tile_outputs [get_pins -quiet -of_objects $tiles -filter "direction == output"]
+if {![llength $tile_outputs]} { pkx::fail "no output pin on the tiles" }
+set rows [dict create]
+set through 0
+foreach path_end [find_timing_paths -path_delay min -through $tile_outputs -slack_max $limit \
+                    -group_path_count 1000000 -endpoint_path_count 1] {
+  incr through
+  set pin [get_property $path_end endpoint]
+  set name [get_full_name $pin]
+  set slack [get_property $path_end slack]
+  if {![string is double -strict $slack] || abs($slack) > 1e6} continue
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {$inst eq "NULL" || ![[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+    puts [format "eco hold: %s, %.1f ps through a tile output, is no top flop's data pin and is left" $name $slack]
+    continue
   }
+  if {[get_property $pin lib_pin_name] in {CLK}} continue
+  if {![dict exists $rows $name] || $slack < [dict get $rows $name]} { dict set rows $name $slack }
 }
-if {!$fed} { pkx::fail "no top flop fed straight from a tile" }
+set rows [lmap {name slack} $rows {list $name $slack}]
 set handle [open $out.partial w]
 foreach row [lsort -real -index 1 $rows] { puts $handle [format "%s\t%.1f" {*}$row] }
 close $handle
 file rename -force $out.partial $out
-puts "eco hold: $fed data pins fed straight from a tile, [llength $rows] under $limit ps at $corner in the $mode mode"
+puts "eco hold: $through path ends through [llength $tile_outputs] tile outputs under $limit ps, [llength $rows] top flop data pins at $corner in the $mode mode"

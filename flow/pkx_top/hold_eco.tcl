@@ -19,8 +19,13 @@ source flow/pkx_top/setup.tcl
 # 30 ps of setup at SS (29.7 ps on r17's top), and a chain stands only as
 # long as the endpoint keeps hold_setup_floor_ps of setup at SS; an
 # endpoint with less gets fewer cells or none, and the Vt ECO after
-# mends it as before.
+# mends it as before. A path through a tile's output pin has the target
+# of the clock net ECO's tile-launched hold instead (hold_tile_target_ps,
+# the same 15 ps): the tile's fast view reads such paths up to 6.9 ps
+# better than flat timing, and in r25 this stage's own cell hold17719
+# took u_spine_column_1.r[102] to +5.4 ps at the top and -0.7 ps flat.
 set hold_target_ps 8.0
+set hold_tile_target_ps 15.0
 set hold_cell_ps 11.0
 set hold_cell_setup_ps 30.0
 set hold_setup_floor_ps 20.0
@@ -40,7 +45,7 @@ foreach mode {func shift} {
     set out $pkx::reports/$eco_stage.reading_${mode}_$corner.tsv
     file delete $out
     set log $pkx::block_dir/logs/$eco_stage.reading_${mode}_$corner.log
-    lappend readings "$mode $corner" $out [open "|env ECO_HOLD_DB=$eco_input ECO_HOLD_SPEF=$spef ECO_HOLD_CORNER=$corner ECO_HOLD_MODE=$mode ECO_HOLD_LIMIT=$hold_target_ps ECO_HOLD_OUT=$out openroad -no_init -no_splash -exit -threads 1 flow/pkx_top/hold_reading.tcl >& $log" w]
+    lappend readings "$mode $corner" $out [open "|env ECO_HOLD_DB=$eco_input ECO_HOLD_SPEF=$spef ECO_HOLD_CORNER=$corner ECO_HOLD_MODE=$mode ECO_HOLD_LIMIT=$hold_target_ps ECO_HOLD_TILE_LIMIT=$hold_tile_target_ps ECO_HOLD_OUT=$out openroad -no_init -no_splash -exit -threads 1 flow/pkx_top/hold_reading.tcl >& $log" w]
   }
 }
 set worst [dict create]
@@ -50,9 +55,11 @@ foreach {session out channel} $readings {
   set handle [open $out]
   foreach line [split [string trim [read $handle]] \n] {
     if {$line eq ""} continue
-    lassign [split $line \t] name slack
-    if {![dict exists $worst $name] || $slack < [lindex [dict get $worst $name] 0]} {
-      dict set worst $name [list $slack $session]
+    lassign [split $line \t] name slack kind
+    if {$kind ni {all tile}} { pkx::fail "hold reading $session: unparsed line '$line'" }
+    set short [expr {($kind eq "tile" ? $hold_tile_target_ps : $hold_target_ps) - $slack}]
+    if {![dict exists $worst $name] || $short > [lindex [dict get $worst $name] 2]} {
+      dict set worst $name [list $slack "$session, $kind" $short]
     }
   }
   close $handle
@@ -81,10 +88,11 @@ set handle [open $pkx::reports/$eco_stage.rpt w]
 puts $handle "stage $eco_stage"
 puts $handle "input [file tail $eco_input]"
 puts $handle "hold_target_ps $hold_target_ps"
+puts $handle "hold_tile_target_ps $hold_tile_target_ps"
 puts $handle "endpoints_under_target [dict size $worst]"
 foreach name [lsort [dict keys $worst]] {
-  lassign [dict get $worst $name] slack session
-  set count [expr {min($hold_chain_max, int(ceil(($hold_target_ps - $slack) / $hold_cell_ps)))}]
+  lassign [dict get $worst $name] slack session short
+  set count [expr {min($hold_chain_max, int(ceil($short / $hold_cell_ps)))}]
   set room [expr {int(floor(([dict get $setup $name] - $hold_setup_floor_ps) / $hold_cell_setup_ps))}]
   if {$room < $count} { set count [expr {max(0, $room)}] }
   for {set index 0} {$index < $count} {incr index} {

@@ -28,7 +28,7 @@ $(eval $(call content_stamp,$(TOP_DIR)/stamps/clock_repair.md5,flow/pkx_top/cloc
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/groute.md5,flow/pkx_top/groute.tcl flow/pkx_top/hold_cells.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/route.md5,flow/lib/route.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/final.md5,flow/lib/final.tcl))
-$(eval $(call content_stamp,$(TOP_DIR)/stamps/eco.md5,flow/pkx_top/eco.tcl flow/pkx_top/eco_hold.tcl flow/eco/eco.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/eco.md5,flow/pkx_top/eco.tcl flow/pkx_top/eco_hold.tcl flow/pkx_top/eco_rehang.tcl flow/eco/eco.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/hold_eco.md5,flow/pkx_top/hold_eco.tcl flow/pkx_top/hold_reading.tcl flow/eco/eco.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/vt_eco.md5,flow/pkx_top/vt_eco.tcl flow/pkx_top/skew_eco.tcl flow/pkx_top/clock_sinks.tcl flow/pkx_top/vt_reading.tcl))
 

@@ -35,6 +35,14 @@
 # moved that flop 4.4 ps later at FF); so at such a flop below the cell
 # hold must stay at skew_tile_hold_ps, or what it was. The rounds stop
 # once the sinks lie within skew_window_ps or no swap stands.
+#
+# No swap may take a sink past skew_insertion_cap_ps either, 5 ps under
+# the flat insertion limit of 595 ps: in r25 the routed latest sink was
+# 614.0 ps, which the swaps then took as their bound, and two swaps on the
+# register tree's root chain (delaybuf_39_clk, delaybuf_40_clk) moved every
+# register sink about 7.5 ps later, the west leaves to 611 ps among them.
+# A swap that makes a branch earlier stands where its latest sink gets no
+# later.
 set skew_window_ps 95.0
 set skew_tile_early_ps 184.0
 set skew_tile_late_ps 206.0
@@ -45,6 +53,7 @@ set skew_port_growth_ps 2.0
 set skew_setup_floor_ps 5.0
 set skew_hold_floor_ps -8.0
 set skew_tile_hold_ps 15.0
+set skew_insertion_cap_ps 590.0
 set skew_max_swaps 120
 set skew_setup_target_ps 10.0
 set skew_setup_rounds 6
@@ -245,7 +254,7 @@ proc pkx::skew_path_wns {side} {
 
 pkx::skew_read $skew_sinks
 lassign [pkx::skew_span $skew_sinks] skew_first skew_earliest skew_last skew_latest
-set skew_cap $skew_latest
+set skew_cap [expr {min($skew_latest, $skew_insertion_cap_ps)}]
 set skew_start [list $skew_earliest $skew_latest]
 lassign [pkx::skew_port_distance 1] skew_port_start skew_port_worst skew_port_offset skew_core_mean
 set skew_port_cap [expr {max($skew_port_limit_ps, $skew_port_start + $skew_port_growth_ps)}]
@@ -270,6 +279,7 @@ proc pkx::skew_try {cell master sink direction earliest} {
   set before_low $skew_low($sink)
   set before_high $skew_high($sink)
   foreach name $names { set saved($name) [list $skew_low($name) $skew_high($name)] }
+  lassign [pkx::skew_span $names] - - - high_before
   set fed_names {}
   foreach name $names {
     if {[info exists skew_tile_fed($name)]} { lappend fed_names $name }
@@ -295,7 +305,7 @@ proc pkx::skew_try {cell master sink direction earliest} {
     set reason "sink not later"
   } elseif {$direction < 0 && $skew_high($sink) >= $before_high - 0.2} {
     set reason "sink not earlier"
-  } elseif {$high > $skew_cap + 0.05} {
+  } elseif {$high > max($skew_cap, $high_before) + 0.05} {
     set reason [format "a sink at %.1f ps" $high]
   } elseif {$direction < 0 && $low < $earliest - 0.05} {
     set reason [format "a sink at %.1f ps" $low]
@@ -397,6 +407,7 @@ proc pkx::skew_try_setup {cell master end_pin} {
   foreach name $fed_names {
     foreach pin $skew_tile_fed($name) { set fed_before([get_full_name $pin]) [get_property $pin slack_min] }
   }
+  lassign [pkx::skew_span $names] - - - high_before
   set end_name [get_full_name $end_pin]
   set slack_before [get_property $end_pin slack_max]
   set wns_before [pkx::skew_path_wns max]
@@ -417,7 +428,7 @@ proc pkx::skew_try_setup {cell master end_pin} {
   set reason ""
   if {$slack_after <= $slack_before + 0.5} {
     set reason [format "setup at the endpoint %.1f ps" $slack_after]
-  } elseif {$high > $skew_cap + 0.05} {
+  } elseif {$high > max($skew_cap, $high_before) + 0.05} {
     set reason [format "a sink at %.1f ps" $high]
   } elseif {$fed_worst ne ""} {
     set reason [format "hold %.1f ps at %s, fed by a tile" [lindex $fed_worst 1] [lindex $fed_worst 0]]
