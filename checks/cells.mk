@@ -2,7 +2,7 @@
 # The top's instances by class in each stage database as it stands. A
 # missing stage fails the target, and none is rebuilt here.
 CELL_CLASS_STAGES = 1_synth 2_floorplan 3_1_gplace 3_2_repair 3_place 4_1_cts 4_2_skew 4_cts \
-  5_1_groute 5_route 5_2_eco 5_2_hold $(filter-out 5_route 5_2_eco 5_2_hold,$(TOP_FINAL_FROM)) 6_final
+  5_1_groute 5_route 5_2_eco 5_2_tree 5_2_hold $(filter-out 5_route 5_2_eco 5_2_tree 5_2_hold,$(TOP_FINAL_FROM)) 6_final
 .PHONY: top-cell-classes
 top-cell-classes:
 	@mkdir -p $(TOP_DIR)/logs $(TOP_DIR)/reports

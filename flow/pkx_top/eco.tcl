@@ -3,7 +3,6 @@ source flow/lib/stage.tcl
 source flow/lib/closure.tcl
 source flow/eco/eco.tcl
 source flow/pkx_top/setup.tcl
-source flow/pkx_top/eco_rehang.tcl
 
 # CLOCK NET ECO
 # The routed top's slowest clock nets are split, with routing, before the
@@ -33,22 +32,6 @@ set eco_clock_min_loads 4
 set eco_clock_reach_um 15.0
 set eco_stage 5_2_eco
 set eco_input $pkx::block_dir/5_route.odb
-
-# LATE SUBTREES (flow/pkx_top/eco_rehang.tcl)
-# Target 7 ps under the flat insertion limit of 595 ps, for the routing
-# that follows. Subtree inputs look 50 um round for an earlier net, and
-# registers 15 um round for an earlier leaf net; the wire to the pin is
-# estimated at 0.8 ps a um over the new net's worst wire today. A move
-# gains at most 30 ps more than its subtree needs, keeps 15 ps of setup
-# under its registers, and a parent takes at most 20 loads.
-set eco_insertion_target_ps 588.0
-set eco_rehang_reach_um 50.0
-set eco_rehang_sink_reach_um 15.0
-set eco_rehang_setup_guard_ps 15.0
-set eco_rehang_ps_per_um 0.8
-set eco_rehang_window_ps 30.0
-set eco_rehang_max_loads 20
-set eco_rehang_max_moves 64
 
 # TILE-LAUNCHED HOLD
 # A path launched in a tile reads hold better at the top with the tile's
@@ -192,20 +175,6 @@ foreach name [lsort [dict keys $slews_before]] {
   lappend candidates [list $net $driver $loads $dummies $slew $where]
 }
 
-# The nets that the splits change: a split net loses half its loads, and
-# the input net of its driver takes the copy.
-set split_nets [dict create]
-set busy_nets [dict create]
-foreach candidate $candidates {
-  lassign $candidate net driver
-  dict set split_nets [$net getName] 1
-  dict set busy_nets [$net getName] 1
-  dict set busy_nets [[[[$driver getInst] findITerm A] getNet] getName] 1
-}
-lassign [pkx::rehang::plan clk $eco_insertion_target_ps $eco_rehang_reach_um $eco_rehang_sink_reach_um \
-  $eco_rehang_setup_guard_ps $eco_rehang_ps_per_um $eco_rehang_window_ps $eco_rehang_max_loads \
-  $eco_rehang_max_moves $busy_nets $split_nets] rehang_moves latest_before earliest_before
-
 set hold_pins [dict create]
 foreach {mode out channel} $hold_readings {
   if {[catch {close $channel} result]} { pkx::fail "tile-fed hold reading in the $mode mode: $result (see its log)" }
@@ -296,14 +265,6 @@ foreach candidate $candidates {
     [llength $far_group] [$copy getName] [ord::dbu_to_microns $far_x] [ord::dbu_to_microns $far_y]]
 }
 
-foreach move $rehang_moves {
-  lassign $move iterm parent gain late early setup
-  set from [[$iterm getNet] getName]
-  $iterm disconnect
-  $iterm connect $parent
-  puts [format "eco: %s from %s to %s, %.1f ps earlier estimated" [pkx::rehang::pin_name $iterm] $from [$parent getName] $gain]
-}
-
 # insert_buffer appends a count to the names it is given, so each cell and
 # its net are renamed after.
 set hold_index 0
@@ -321,19 +282,11 @@ puts $handle "stage $eco_stage"
 puts $handle "input [file tail $eco_input]"
 puts $handle "clock_slew_threshold_ps $eco_clock_slew_ps"
 puts $handle "clock_nets_split [llength $mended]"
-puts $handle "insertion_target_ps $eco_insertion_target_ps"
-puts $handle [format "top_sinks_SS_ps_before %.1f to %.1f" $earliest_before $latest_before]
-puts $handle "subtrees_moved [llength $rehang_moves]"
-foreach move $rehang_moves {
-  lassign $move iterm parent gain late early setup
-  puts $handle [format "subtree %s to %s gain_ps_estimated %.1f latest_ps %.1f earliest_ps %.1f setup_ps %.1f" \
-    [pkx::rehang::pin_name $iterm] [$parent getName] $gain $late $early $setup]
-}
 puts $handle "tile_launched_hold_limit_ps $eco_tile_hold_ps"
 puts $handle "tile_launched_hold_cells $hold_index"
 dict for {name slack} $hold_pins { puts $handle "tile_launched_hold $name $slack" }
 dict for {name setup} $hold_refused { puts $handle "tile_launched_hold_refused $name setup_ps $setup" }
-if {![llength $mended] && !$hold_index && ![llength $rehang_moves]} {
+if {![llength $mended] && !$hold_index} {
   # Nothing to mend: the routed database goes on as it is.
   puts $handle "clock_nets_over_threshold 0"
   close $handle
@@ -367,7 +320,5 @@ dict for {name entry} $slews_after {
   }
 }
 puts $handle [format "worst_clock_net_slew_SS_ps %.1f %s" $worst $worst_net]
-lassign [pkx::rehang::latest clk $eco_insertion_target_ps] latest_after latest_where over_after
-puts $handle [format "latest_top_sink_SS_ps %.1f -> %.1f at %s, %d over the target" $latest_before $latest_after $latest_where $over_after]
 puts $handle "stage_seconds [expr {[clock seconds] - $pkx::eco_started}]"
 close $handle

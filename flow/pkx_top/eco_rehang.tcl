@@ -1,4 +1,4 @@
-# LATE SUBTREES (sourced by flow/pkx_top/eco.tcl)
+# LATE SUBTREES (sourced by flow/pkx_top/tree_eco.tcl)
 # The flat insertion limit is 595 ps from the clk port to every sink. r25's
 # routed top read 613.6 ps: 504 sinks were over it, none of them in a tile.
 # They hang on a few subtrees whose input pin arrives late through a long
@@ -18,7 +18,9 @@
 # earliest sink of the top (so the skew does not grow) and stays inside
 # the setup slack of every register under it, less a guard. The highest
 # pin on a late sink's path that can be moved is taken, so that one move
-# serves a whole subtree. Nets that reach a tile's clock pin are left
+# serves a whole subtree, up to a number of sinks: a move of half the
+# register tree would take its port registers away from the core flops'
+# mean, which sign-off's port skew bounds. Nets that reach a tile's clock pin are left
 # alone as parents and as subtrees, since the tiles' arrivals are
 # balanced by the clock stage and the skew plan.
 
@@ -87,9 +89,9 @@ proc pkx::rehang::setup_slack {inst} {
   return $worst
 }
 
-# Below a net: {latest earliest tile setup}, the latest and earliest sink
-# arrival, whether a tile's clock pin is there, and the worst setup slack
-# at the sinks' data inputs.
+# Below a net: {latest earliest tile setup count}, the latest and earliest
+# sink arrival, whether a tile's clock pin is there, the worst setup slack
+# at the sinks' data inputs, and the number of sinks.
 proc pkx::rehang::below_net {net} {
   variable below
   set name [$net getName]
@@ -98,16 +100,18 @@ proc pkx::rehang::below_net {net} {
   set earliest 1e9
   set tile 0
   set setup 1e9
+  set count 0
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} continue
-    lassign [below_pin $iterm] late early at_tile slack
+    lassign [below_pin $iterm] late early at_tile slack sinks
     set latest [expr {max($latest, $late)}]
     set earliest [expr {min($earliest, $early)}]
     set tile [expr {$tile || $at_tile}]
     set setup [expr {min($setup, $slack)}]
+    incr count $sinks
   }
-  dict set below $name [list $latest $earliest $tile $setup]
-  return [list $latest $earliest $tile $setup]
+  dict set below $name [list $latest $earliest $tile $setup $count]
+  return [list $latest $earliest $tile $setup $count]
 }
 
 proc pkx::rehang::below_pin {iterm} {
@@ -115,16 +119,16 @@ proc pkx::rehang::below_pin {iterm} {
   switch -- $kind {
     flop - sram {
       set arrival [arrival $iterm]
-      return [list $arrival $arrival 0 [setup_slack [$iterm getInst]]]
+      return [list $arrival $arrival 0 [setup_slack [$iterm getInst]] 1]
     }
-    tile { return [list -1e9 1e9 1 1e9] }
+    tile { return [list -1e9 1e9 1 1e9 0] }
     buffer - gate {
       set net [output_net $iterm]
-      if {$net eq "NULL"} { return [list -1e9 1e9 0 1e9] }
+      if {$net eq "NULL"} { return [list -1e9 1e9 0 1e9 0] }
       return [below_net $net]
     }
   }
-  return [list -1e9 1e9 0 1e9]
+  return [list -1e9 1e9 0 1e9 0]
 }
 
 # The clock gate above a net, or the port, as the net's branch.
@@ -167,10 +171,8 @@ proc pkx::rehang::centre {iterm} {
 }
 
 # The plan: a list of {pin net gain latest earliest setup}, with the
-# latest and the earliest sink before. skip holds the names of nets that
-# other edits of the stage change, which neither lose nor take a load;
-# split holds the nets that the stage splits, whose sinks it leaves.
-proc pkx::rehang::plan {clock_port target_ps reach_um sink_reach_um guard_ps ps_per_um window_ps max_loads max_moves skip split} {
+# latest and the earliest sink before.
+proc pkx::rehang::plan {clock_port target_ps reach_um sink_reach_um guard_ps ps_per_um window_ps max_sinks max_loads max_added max_moves} {
   variable arrivals
   variable below
   variable branch
@@ -197,17 +199,15 @@ proc pkx::rehang::plan {clock_port target_ps reach_um sink_reach_um guard_ps ps_
   }
   if {![llength $sinks]} { pkx::fail "rehang: no sink of $clock_port" }
 
-  # Parents that may take a load: tree nets behind a buffer or a gate,
-  # on no port, reaching no tile, with room for a load, and not changed
-  # by another edit.
+  # Parents that may take a load: tree nets behind a buffer (a clock
+  # gate's output is left, since the kit's ICGx1 drives little), on no
+  # port, reaching no tile, with room for a load.
   set parents [dict create]
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || [llength [$net getBTerms]]} continue
-    if {[dict exists $skip [$net getName]]} continue
     set drive [driver $net]
     if {$drive eq ""} continue
-    set drive_kind [sink_kind_of_driver $drive]
-    if {$drive_kind eq ""} continue
+    if {[sink_kind_of_driver $drive] ne "buffer"} continue
     lassign [below_net $net] late early tile
     if {$tile} continue
     set loads [expr {[llength [$net getITerms]] - 1}]
@@ -243,7 +243,6 @@ proc pkx::rehang::plan {clock_port target_ps reach_um sink_reach_um guard_ps ps_
     set pin $iterm
     while 1 {
       if {[dict exists $done [pin_name $pin]]} { set path {}; break }
-      if {[dict exists $split [[$pin getNet] getName]]} { set path {}; break }
       set path [linsert $path 0 $pin]
       set drive [driver [$pin getNet]]
       if {$drive eq "" || [llength [[$pin getNet] getBTerms]]} break
@@ -257,9 +256,8 @@ proc pkx::rehang::plan {clock_port target_ps reach_um sink_reach_um guard_ps ps_
       set net [$pin getNet]
       if {[dict exists $tried [pin_name $pin]]} continue
       dict set tried [pin_name $pin] 1
-      if {[dict exists $skip [$net getName]]} continue
-      lassign [below_pin $pin] late early tile setup
-      if {$tile || $late <= $target_ps} continue
+      lassign [below_pin $pin] late early tile setup count
+      if {$tile || $late <= $target_ps || $count > $max_sinks} continue
       set need [expr {$late - $target_ps}]
       set room [expr {min($early - $floor, $setup - $guard_ps, $need + $window_ps)}]
       if {$room < $need} continue
@@ -277,7 +275,8 @@ proc pkx::rehang::plan {clock_port target_ps reach_um sink_reach_um guard_ps ps_
         lassign $box x0 y0 x1 y1
         if {$px < $x0 - $reach || $px > $x1 + $reach || $py < $y0 - $reach || $py > $y1 + $reach} continue
         if {[dict exists $load_count [$candidate getName]]} {
-          if {$loads + [dict get $load_count [$candidate getName]] >= $max_loads} continue
+          set added [dict get $load_count [$candidate getName]]
+          if {$added >= $max_added || $loads + $added >= $max_loads} continue
         }
         set distance 1e12
         foreach point $points {

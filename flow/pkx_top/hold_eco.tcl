@@ -5,7 +5,8 @@ source flow/eco/eco.tcl
 source flow/pkx_top/setup.tcl
 
 # HOLD ECO
-# Hold cells, with routing, on the clock net ECO's database. The clock
+# Hold cells, with routing, on the tree ECO's database (5_2_tree, after
+# the clock net ECO's splits and the tree ECO's moves). The clock
 # net ECO moves the arrivals below the nets it splits, and in r25 the Vt
 # ECO after it left 18 endpoints under zero at FF (-17.0 ps at
 # u_spine_column_0.r[610]/SI, a scan input fed straight by the flop
@@ -32,12 +33,12 @@ set hold_setup_floor_ps 20.0
 set hold_chain_max 4
 set hold_cell HB1xp67_ASAP7_75t_R
 set eco_stage 5_2_hold
-set eco_input $pkx::block_dir/5_2_eco.odb
+set eco_input $pkx::block_dir/5_2_tree.odb
 
 # READINGS
 # One corner and one mode a session (flow/pkx_top/hold_reading.tcl), on
-# the SPEF that the clock net ECO wrote from its own database.
-set spef $pkx::block_dir/5_2_eco.spef
+# the SPEF that the tree ECO wrote from its own database.
+set spef $pkx::block_dir/5_2_tree.spef
 if {![file exists $spef]} { pkx::fail "no $spef" }
 set readings {}
 foreach mode {func shift} {

@@ -28,14 +28,15 @@ $(eval $(call content_stamp,$(TOP_DIR)/stamps/clock_repair.md5,flow/pkx_top/cloc
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/groute.md5,flow/pkx_top/groute.tcl flow/pkx_top/hold_cells.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/route.md5,flow/lib/route.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/final.md5,flow/lib/final.tcl))
-$(eval $(call content_stamp,$(TOP_DIR)/stamps/eco.md5,flow/pkx_top/eco.tcl flow/pkx_top/eco_hold.tcl flow/pkx_top/eco_rehang.tcl flow/eco/eco.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/eco.md5,flow/pkx_top/eco.tcl flow/pkx_top/eco_hold.tcl flow/eco/eco.tcl))
+$(eval $(call content_stamp,$(TOP_DIR)/stamps/tree_eco.md5,flow/pkx_top/tree_eco.tcl flow/pkx_top/eco_rehang.tcl flow/eco/eco.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/hold_eco.md5,flow/pkx_top/hold_eco.tcl flow/pkx_top/hold_reading.tcl flow/eco/eco.tcl))
 $(eval $(call content_stamp,$(TOP_DIR)/stamps/vt_eco.md5,flow/pkx_top/vt_eco.tcl flow/pkx_top/skew_eco.tcl flow/pkx_top/clock_sinks.tcl flow/pkx_top/vt_reading.tcl))
 
 $(TOP_DIR)/stamps/views.md5: | $(TILE_VIEWS)
 
 .PHONY: top-synth top-floorplan top-pdn top-global-place top-place top-groute top-picture
-.PHONY: top-cts top-route-global top-route top-eco top-hold-eco top-vt-eco top-final top-gds
+.PHONY: top-cts top-route-global top-route top-eco top-tree-eco top-hold-eco top-vt-eco top-final top-gds
 top-synth: $(TOP_DIR)/1_synth.v
 top-floorplan: $(TOP_DIR)/2_floorplan.odb
 top-pdn: $(TOP_DIR)/2_pdn.odb
@@ -47,6 +48,7 @@ top-cts: $(TOP_DIR)/4_cts.odb
 top-route-global: $(TOP_DIR)/5_1_groute.odb
 top-route: $(TOP_DIR)/5_route.odb
 top-eco: $(TOP_DIR)/5_2_eco.odb
+top-tree-eco: $(TOP_DIR)/5_2_tree.odb
 top-hold-eco: $(TOP_DIR)/5_2_hold.odb
 top-vt-eco: $(TOP_DIR)/5_2_vt.odb
 top-final: $(TOP_DIR)/6_final.odb
@@ -115,12 +117,21 @@ $(TOP_DIR)/5_2_eco.odb: OPENROAD := openroad -no_init -no_splash -exit -threads 
 $(TOP_DIR)/5_2_eco.odb: $(TOP_DIR)/5_route.odb $(TOP_DIR)/stamps/eco.md5
 	$(call openroad_stage,$(TOP),$(TOP_DIR),5_2_eco,flow/pkx_top/eco.tcl)
 
+# TREE ECO
+# Late subtrees of the core clock's tree are hung on earlier nets nearby,
+# with routing, on the clock net ECO's routed tree
+# (flow/pkx_top/tree_eco.tcl).
+$(TOP_DIR)/5_2_tree.odb: NUM_THREADS := $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/5_2_tree.odb: OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS)
+$(TOP_DIR)/5_2_tree.odb: $(TOP_DIR)/5_2_eco.odb $(TOP_DIR)/stamps/tree_eco.md5
+	$(call openroad_stage,$(TOP),$(TOP_DIR),5_2_tree,flow/pkx_top/tree_eco.tcl)
+
 # HOLD ECO
-# Hold cells with routing ahead of every endpoint that the clock net ECO
-# left under the hold ECO's target (flow/pkx_top/hold_eco.tcl).
+# Hold cells with routing ahead of every endpoint that the tree ECO left
+# under the hold ECO's target (flow/pkx_top/hold_eco.tcl).
 $(TOP_DIR)/5_2_hold.odb: NUM_THREADS := $(TOP_ROUTE_THREADS)
 $(TOP_DIR)/5_2_hold.odb: OPENROAD := openroad -no_init -no_splash -exit -threads $(TOP_ROUTE_THREADS)
-$(TOP_DIR)/5_2_hold.odb: $(TOP_DIR)/5_2_eco.odb $(TOP_DIR)/stamps/hold_eco.md5
+$(TOP_DIR)/5_2_hold.odb: $(TOP_DIR)/5_2_tree.odb $(TOP_DIR)/stamps/hold_eco.md5
 	$(call openroad_stage,$(TOP),$(TOP_DIR),5_2_hold,flow/pkx_top/hold_eco.tcl)
 
 # VT ECO

@@ -368,6 +368,27 @@ for {set round 0} {[llength $skew_swaps] < $skew_max_swaps} {incr round} {
   if {!$moved} break
 }
 
+# INSERTION
+# While the latest sink stands past skew_insertion_cap_ps, its branch
+# takes a faster flavour at the highest cell where no sink below it comes
+# before the earliest, under the same bounds. The skew rounds above stop
+# at skew_window_ps and leave a late tail that is within the window.
+set skew_insertion_swaps 0
+while {[llength $skew_swaps] < $skew_max_swaps} {
+  lassign [pkx::skew_span $skew_sinks] skew_first skew_earliest skew_last skew_latest
+  if {$skew_latest <= $skew_insertion_cap_ps} break
+  set moved 0
+  foreach cell $skew_above($skew_last) {
+    set master [pkx::skew_flavour [get_property [get_cells $cell] ref_name] -1]
+    if {$master eq "" || [dict exists $skew_refused "$cell $master"]} continue
+    lassign [pkx::skew_span $skew_below($cell)] - low - -
+    if {$low - 0.5 < $skew_earliest} continue
+    if {[pkx::skew_try $cell $master $skew_last -1 $skew_earliest]} { set moved 1; incr skew_insertion_swaps; break }
+    dict set skew_refused "$cell $master" 1
+  }
+  if {!$moved} break
+}
+
 # SETUP
 # Setup misses on the core clock whose capture clock can come later: an
 # endpoint under skew_setup_target_ps takes a slower flavour at the
@@ -507,6 +528,7 @@ close $handle
 set skew_summary [list \
   [format "skew_swaps %d" [llength $skew_swaps]] \
   [format "skew_setup_swaps %d" $skew_setup_swaps] \
+  [format "skew_insertion_swaps %d" $skew_insertion_swaps] \
   [format "skew_before_ps %.1f" [expr {[lindex $skew_start 1] - [lindex $skew_start 0]}]] \
   [format "skew_earliest_before_ps %.1f" [lindex $skew_start 0]] \
   [format "skew_latest_before_ps %.1f" [lindex $skew_start 1]] \
