@@ -40,8 +40,9 @@ pkx::keep_hold_cells
 repair_design -slew_margin 20 -cap_margin 20
 
 # LEGALIZATION
+# The cells' mirroring is left to the global-route stage, which does it
+# first, in a session of its own (flow/pkx_top/groute.tcl).
 detailed_placement
-optimize_mirroring
 utl::teeStringBegin
 set status [catch {check_placement -verbose} result]
 set messages [utl::teeStringEnd]

@@ -5,6 +5,18 @@ source flow/pkx_top/setup.tcl
 source flow/pkx_top/hold_cells.tcl
 
 pkx::open_stage 4_cts ""
+
+# MIRRORING
+# optimize_mirroring run in the tree repair's session, after its timing
+# repair, did not repeat: on the same 4_2_skew.odb it mirrored 16,904
+# instances in r24 and in two later runs and 16,903 in r24b and in r26's
+# clean clone, so that 4_cts.odb differed. Run in a fresh session on the
+# repaired database it mirrored 16,904 three times out of three and gave
+# r24's 4_cts.odb byte for byte (runs/r26_tree_eco.rst). It therefore runs
+# here, first, on the database as read, before the hold cells are kept
+# and the clock tree is made FIRM.
+optimize_mirroring
+
 source $pkx::platform/liberty_suppressions.tcl
 define_corners SS FF
 foreach corner {SS FF} {
