@@ -38,6 +38,8 @@ r24   508895c, b68ab5b, 6c6d659,  clean clone, four passes,   PASS, 26  FAIL on 
                                                                         slack
 r25   c854223, 1575bfe, f7a24bc   r24's build to the route,   PASS, 27  PASS, 29  23 of 24, flat timing fails on
                                   then the ECO stages         checks    checks    insertion and hold at FF
+r26   c81f420                     r24's build to the route,   PASS, 27  PASS, 29  24 of 24
+                                  then the ECO stages         checks    checks
 ====  ==========================  ==========================  ========  ========  ================================
 
 r16 is the only clean build that passed sign-off at both levels, and it
@@ -70,6 +72,20 @@ top's reading, and flat skew passes at 91.6 ps. Both levels read SIGNOFF PASS, t
 still fails on insertion (613.6 ps) and on hold at FF (-0.7 ps at one
 endpoint), so 23 of the 24 own checks pass. r25 is not a clean build: its
 stages up to the route are r24's, hard-linked with their stamps.
+
+r26 (``runs/r26_tree_eco.rst``) adds the tree ECO stage ``5_2_tree``,
+which hangs late clock subtrees on earlier nets nearby, widens the
+tile-launched hold margin to every path through a tile output, and caps
+the Vt ECO's skew swaps at 590 ps with a pass that speeds the latest
+branch while it stands past it. On r24's databases up to the route, both
+levels read SIGNOFF PASS (tile 27 checks, top 29) and all 24 own checks
+pass: flat insertion 585.4 ps, skew 78.4 ps, hold +5.2 ps at FF, setup
++18.8 ps at SS. It is the first build whose figures meet every target,
+but it is not a clean build from one commit, so the design is not yet
+counted as signed off. The same run found why the tree repair did not
+repeat (the cell mirroring in the repair's session); at b9f2b1d the flow
+mirrors in the global-route stage's fresh session and rebuilds r24's
+global route byte for byte.
 
 Design at sign-off
 ------------------
@@ -485,6 +501,19 @@ not yet repeatable, and the cause inside ``optimize_mirroring`` was not
 analysed. The tile's detailed router repeated itself at 8 threads in
 r19, after it had not in r16 against r10.
 
+r26 settles the tree repair. A clean clone at 99a4210 gave r24's
+databases through ``4_2_skew.odb`` and 16,903 mirrored cells in
+``4_cts.odb`` again. The repair without the mirroring gave the same
+database twice; ``optimize_mirroring`` alone, in a fresh session on that
+database, gave 16,904 three times out of three and r24's ``4_cts.odb``
+byte for byte; and the global-route stage with the mirroring first, on
+the unmirrored database, gave r24's ``5_1_groute.odb`` byte for byte
+(md5 ``b3282120b25d``). Since b9f2b1d the repair does not mirror and the
+global-route stage mirrors first. The cause inside the command, which
+depends on its session's history, was not analysed further. The tile of
+the same clean clone equals r23's in every database but ``4_cts.odb``
+(3 bytes in one net's record; ``5_1_groute.odb`` on are the same).
+
 The flat figures are sensitive to small changes of their inputs. r15 ran
 the same flow on the same placement as r16 with a tile whose views differ
 by about 0.1 ps, and read insertion 623.3 ps and FF hold -4.1 ps where r16
@@ -880,6 +909,13 @@ stage (run)                 changes     nets      seconds    memory       violat
                             hold cells
 ``5_2_hold`` (r25, top)     276 hold    466       3,595      25.9 GB      0
                             cells
+``5_2_eco`` (r26, top)      4 nets      208       3,971      25.8 GB      0
+                            split, 98
+                            hold cells
+``5_2_tree`` (r26, top)     6 pins      9         3,256      25.7 GB      0
+                            moved
+``5_2_hold`` (r26, top)     440 hold    688       3,730      25.9 GB      0
+                            cells
 ``tile-final-eco`` (r25,    1 hold      2         887        11.3 GB      0
 on r23's signed-off tile)   cell
 ==========================  ==========  ========  =========  ===========  ==========
@@ -906,19 +942,10 @@ violation) were not driven by a bad input; each run here passed them.
 Failed, waived and unchecked
 ----------------------------
 
-Failed in the latest build (r25, f7a24bc, on r24's databases up to the
-route):
-
-* Flat insertion, 613.6 ps against 595 ps, at the read-data flops of
-  ``g_line_buffer[3]``, behind a clock gate on ``delaynet_18_clk`` (three
-  clock gates on 57.7 fF, 94.7 ps to the next buffer), which the clock
-  net ECO leaves for its four-load floor.
-* Flat hold at FF in both modes, -0.7 ps from ``u_tile_2/st_wr_data[102]``
-  into ``u_spine_column_1.r[102]`` through the top's hold cell
-  ``hold17719`` (HB4xp67 in RVT, so no Vt swap is left). The top's own
-  reading with the tile's views is +5.4 ps, and the ECO's 15 ps margin for
-  the views covers only the pins that a tile drives with no top cell
-  between.
+Failed in the latest build (r26, c81f420, on r24's databases up to the
+route): nothing. Both levels read SIGNOFF PASS and all 24 own checks
+pass. r25's two flat misses pass: insertion 585.4 ps (613.6 ps in r25)
+and hold at FF +5.2 ps (-0.7 ps in r25).
 
 Failed in the latest clean build (r24, 3c6abf4) and passing in r25: the
 top's electrical section (one clock net at 337.0 ps against 320 ps), its
@@ -935,10 +962,16 @@ Open against the plan or with little margin:
   plan's reading at placement parasitics (r24).
 * The register files' power: 5.5 mW each in Liberty against the 1.2 mW
   that the IR budget and sign-off's IR check use.
-* The tree repair stage does not repeat. r24 and r24b agree byte for byte
-  up to the skew plan's database and differ from the tree repair on, by
-  one mirrored cell. The tile's detailed route at 8 threads differed
-  between r10 and r16 and repeated in r19.
+* The tree repair stage did not repeat (r24, r24b, r26's clean clone);
+  since b9f2b1d the mirroring runs in the global-route stage's fresh
+  session, which gave r24's global route byte for byte, but no clean
+  build at that commit has run to the end. The tile's detailed route at
+  8 threads differed between r10 and r16 and repeated in r19 and r26.
+* The tree ECO's plan reads the arrivals once and does not bound what a
+  new load does to its parent's other loads: in r26 one branch came
+  18 ps later (``u_spine_column_1.u_row_held``, 600.7 ps after the
+  stage), and the Vt ECO's insertion swaps took it to 585.4 ps.
+* Flat insertion has 9.6 ps of margin and flat FF hold 5.2 ps (r26).
 * The hold cells that the tree no longer needs (3,087 of 8,958 in r24)
   stay: the ECO stages with routing are in the flow (r25), but none
   removes cells yet.
@@ -985,7 +1018,8 @@ Not checked, or checked only in part:
 * r24 ran in four passes at four commits, and its tile was built at
   c687bd8 in r23. No single pass from synthesis at one commit was made.
   r25 ran its ECO stages, Vt ECO, final stage and sign-off at three
-  commits (c854223, 1575bfe, f7a24bc) on r24's databases up to the route.
+  commits (c854223, 1575bfe, f7a24bc) on r24's databases up to the route,
+  and r26 at c81f420 on the same databases.
 * The flat figures move with small input changes (r15 against r16).
 
 Surviving mutants
@@ -1240,9 +1274,9 @@ Recorded sign-off figures
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``signoff run --record`` writes these figures to ``runs/signoff.csv``,
-included here. They are the tile's from r16 (7cce67e) and the top's from
-r17 (78035de). r19's and r24's top runs wrote their figures in their
-clones, and they were not committed, since both failed.
+included here. r19's and r24's top runs wrote their figures in their
+clones, and they were not committed, since both failed. The top's
+figures now in the file are r26's (``make signoff`` at c81f420).
 
 .. csv-table::
    :file: ../runs/signoff.csv

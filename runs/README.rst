@@ -280,3 +280,23 @@ stage was not reached.
      - 0
      - 0
      - see runs/signoff.csv
+   * - r26c (in `r26 <r26_tree_eco.rst>`_)
+     - 99a4210
+     - both, W = 5
+     - clean clone to the tree repair: the tile as r23's, the top as r24's through ``4_2_skew.odb``, ``4_cts.odb`` one mirrored cell apart (16,903 against 16,904); stopped
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -
+   * - `r26 <r26_tree_eco.rst>`_
+     - c81f420
+     - both, W = 5
+     - r24's build to the route, the clock net, tree and hold ECOs with routing, ``make signoff``: tile SIGNOFF PASS, top SIGNOFF PASS (29 checks), all 24 own checks pass; flat insertion 585.4 ps, skew 78.4 ps, FF hold +5.2 ps
+     - +18.8 (SS, top and flat)
+     - 0
+     - +5.6 (FF), +25.0 (SS) at the top; +5.2 (FF) flat
+     - 0
+     - 0
+     - see runs/signoff.csv

@@ -21,15 +21,15 @@ pkx_top,bench_drain_cycles,256
 pkx_top,bench_pixels_per_cycle,32
 pkx_top,bench_workload_end_ns,3381
 pkx_top,bench_workload_start_ns,24
-pkx_top,cell_area_um2,8268.65
+pkx_top,cell_area_um2,8281.08
 pkx_top,core_area_um2,144555
 pkx_top,die_area_um2,146483
 pkx_top,excepted_endpoints,77
 pkx_top,exceptions,3
-pkx_top,hold_slack_ns,0.005363
+pkx_top,hold_slack_ns,0.005608
 pkx_top,period_ns,1
-pkx_top,power_mw,318.71
-pkx_top,setup_slack_ns,0.018775
+pkx_top,power_mw,318.73
+pkx_top,setup_slack_ns,0.018779
 pkx_top,synth_cells,24803
 pkx_top,timed_endpoints,46479
-pkx_top,wire_length_um,1.20088e+06
+pkx_top,wire_length_um,1.20108e+06
