@@ -87,6 +87,13 @@ repeat (the cell mirroring in the repair's session); at b9f2b1d the flow
 mirrors in the global-route stage's fresh session and rebuilds r24's
 global route byte for byte.
 
+r27 (``runs/r27_clean_build.rst``) is the clean build: a clean clone at
+b9f2b1d, moved to e28ee25 during its global route with no stage input
+changed. Every database from the global route through ``6_final.odb`` is
+r26's byte for byte, and a second clean clone (r28) repeated r27 through
+the global route. The top's sign-off of r27 did not finish in its
+session, so the clean build has no recorded verdict yet.
+
 Design at sign-off
 ------------------
 
@@ -935,9 +942,13 @@ to +13.1 ps, with setup at SS unchanged (+63.1 ps). Figures in
 
 ``make tile-final-eco-fails`` drives the tile ECO's reading after the
 change with a bad input: three hold cells on the worst setup path read
--41.0 ps at SS, and the target refuses them. The other failure branches
-(router violations left, a rerouted net without wire, an antenna
-violation) were not driven by a bad input; each run here passed them.
+-41.0 ps at SS, and the target refuses them. ``make
+check-eco-route-fails`` drives the three route refusals of
+``pkx::eco_finish`` on the routed tile: a router report with 3
+violations around a moved cell, a missing report, a net whose wire was
+removed, and antenna violations under rules that its session adds, since
+the kit carries none. Figures and the check's weak points are in
+``runs/r27_clean_build.rst``.
 
 Failed, waived and unchecked
 ----------------------------
@@ -975,9 +986,8 @@ Open against the plan or with little margin:
 * The hold cells that the tree no longer needs (3,087 of 8,958 in r24)
   stay: the ECO stages with routing are in the flow (r25), but none
   removes cells yet.
-* The ECO stages' checks on the route (violations left, a net without
-  wire, antennas) were not driven by a bad input; the tile ECO's reading
-  after the change was (``make tile-final-eco-fails``).
+* The kit carries no antenna rules, so the antenna checks of the route
+  and ECO stages cannot find a violation on this kit.
 
 Waived, each with its reason in the configuration or the SDC:
 

@@ -300,3 +300,23 @@ stage was not reached.
      - 0
      - 0
      - see runs/signoff.csv
+   * - `r27 <r27_clean_build.rst>`_
+     - b9f2b1d, then e28ee25
+     - both, W = 5
+     - clean clone, ``make signoff``: every database the same as r26's from the global route on (md5); the top's sign-off was running when the session ended
+     - as r26
+     - 0
+     - as r26
+     - 0
+     - 0
+     - -
+   * - r28 (in `r27 <r27_clean_build.rst>`_)
+     - e28ee25
+     - top, W = 5
+     - second clean clone to the global route: every database the same as r27's
+     - -
+     - -
+     - -
+     - -
+     - -
+     - -

@@ -18,16 +18,16 @@ tiles in two rows, the spine between them with the line buffers on its
 center line and the state macros beside the tile pins, and the pixel and
 result ports on the west and east edges.
 
-**Both levels read SIGNOFF PASS in r26 and all 24 own checks pass, but
-r26 is not a clean build.** r26 (`runs/r26_tree_eco.rst`) ran `make
-signoff` at c81f420 on r24's databases up to the detailed route, with the
-top's ECO stages after it: the tile reads SIGNOFF PASS with 27 checks,
-the top with 29, and flat timing passes (insertion 585.4 ps, skew
-78.4 ps, hold +5.2 ps at FF). Its stages up to the route are r24's, so
-the requirements' condition, one clean build that signs off at both
-levels, is not met yet, and release 1.0 is not cut. At b9f2b1d the flow
-rebuilds r24's global route byte for byte; a clean build at that commit
-was started (r27) and has not run to the end.
+**Both levels read SIGNOFF PASS in r26 and all 24 own checks pass.**
+r26 (`runs/r26_tree_eco.rst`) ran `make signoff` at c81f420 on r24's
+databases up to the detailed route: the tile reads SIGNOFF PASS with 27
+checks, the top with 29, and flat timing passes (insertion 585.4 ps, skew
+78.4 ps, hold +5.2 ps at FF). The clean build r27 (`runs/r27_clean_build.rst`,
+a clean clone at b9f2b1d and e28ee25) rebuilt every database of r26 byte
+for byte, from the global route through `6_final.odb`, and a second clean
+build (r28) repeated r27 through the global route. r27's top sign-off was
+still running when the session ended, so no clean build has a recorded
+verdict yet, and release 1.0 is not cut.
 
 ## Targets and results
 
@@ -76,8 +76,8 @@ the AXI4-Lite port strip and the skew plan from the build's own tree.
 
 Open (figures and causes in `doc/closure.rst` and the run records):
 
-- A clean build from one commit through the ECO stages has not run to
-  the end; r26 stands on r24's databases up to the route.
+- The clean build's sign-off verdict: r27's databases are r26's byte for
+  byte, but its top sign-off did not finish.
 - The tree ECO's plan reads the arrivals once: it does not follow what a
   move does to the net it leaves, nor what a new load does to the
   parent's other loads (r26: one branch 18 ps later, mended by the Vt
@@ -90,9 +90,10 @@ Open (figures and causes in `doc/closure.rst` and the run records):
   IR budget) was not analysed further.
 - Six mutants survive the sign-off's mutant check at the ports; own checks
   (`check-clock-gates`, `check-reciprocal-sweep`) catch their changes.
-- The ECO stages' checks on the route (violations left, a net without
-  wire, antennas) were not driven by a bad input; the tile ECO's reading
-  after the change is (`make tile-final-eco-fails`).
+- The kit has no antenna rules, so the antenna checks of the route and
+  ECO stages cannot find a violation; `make check-eco-route-fails` shows
+  the ECO's three route refusals failing on bad inputs, the antenna one
+  under rules added in its own session.
 - Release 1.0 has not been cut.
 
 ## Testing
