@@ -91,8 +91,8 @@ r27 (``runs/r27_clean_build.rst``) is the clean build: a clean clone at
 b9f2b1d, moved to e28ee25 during its global route with no stage input
 changed. Every database from the global route through ``6_final.odb`` is
 r26's byte for byte, and a second clean clone (r28) repeated r27 through
-the global route. The top's sign-off of r27 did not finish in its
-session, so the clean build has no recorded verdict yet.
+the global route. Its ``make signoff`` reads SIGNOFF PASS at both
+levels and all 24 own checks pass, with r26's figures.
 
 Design at sign-off
 ------------------

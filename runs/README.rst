@@ -303,7 +303,7 @@ stage was not reached.
    * - `r27 <r27_clean_build.rst>`_
      - b9f2b1d, then e28ee25
      - both, W = 5
-     - clean clone, ``make signoff``: every database the same as r26's from the global route on (md5); the top's sign-off was running when the session ended
+     - clean clone, ``make signoff``: every database the same as r26's from the global route on (md5); SIGNOFF PASS at both levels, 24 of 24 own checks
      - as r26
      - 0
      - as r26

@@ -56,9 +56,17 @@ took the time after it.
 Sign-off
 --------
 
-r27's sign-off of the tile was done beside the top's back end, and the
-top's sign-off was running when the session ended, so r27 has no
-recorded verdict at this commit and release 1.0 is not cut.
+``make signoff`` ended with ``rc=0`` after 20,691 s of the resumed run:
+**SIGNOFF PASS** for ``pkx_tile`` (26 passed) and for ``pkx_top`` (28
+passed), and 24 of 24 own checks pass. Every numeric figure of the top's
+``report.json`` equals r26's but the RTL simulation time. Flat timing::
+
+  PASS flat insertion func SS: max 585.4 ps at u_spine_column_1.u_row_held.q[30]$_DFF_P_/CLK, limit 595.0 ps
+  PASS flat skew func SS: 78.4 ps (min 507.0, mean 537.5, max 585.4) over 45356 sinks, 37 of them SRAM pins, limit 100.0 ps
+  PASS flat hold func FF: WNS 5.2 ps, TNS 0.0 ps
+
+``make handoff`` from r27 was running when the session ended. Release
+1.0 is not cut.
 
 ``signoff run signoff/pkx_tile.toml --release -j 3`` on the same tile
 databases (r23's, in a scratch build folder) read **SIGNOFF PASS**, 27

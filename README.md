@@ -25,9 +25,10 @@ checks, the top with 29, and flat timing passes (insertion 585.4 ps, skew
 78.4 ps, hold +5.2 ps at FF). The clean build r27 (`runs/r27_clean_build.rst`,
 a clean clone at b9f2b1d and e28ee25) rebuilt every database of r26 byte
 for byte, from the global route through `6_final.odb`, and a second clean
-build (r28) repeated r27 through the global route. r27's top sign-off was
-still running when the session ended, so no clean build has a recorded
-verdict yet, and release 1.0 is not cut.
+build (r28) repeated r27 through the global route. r27's `make signoff`
+ended with SIGNOFF PASS at both levels (tile 26 checks passed, top 28,
+as the verdict lines count them) and all 24 own checks pass, with every
+top figure equal to r26's. Release 1.0 is not cut yet.
 
 ## Targets and results
 
@@ -76,8 +77,8 @@ the AXI4-Lite port strip and the skew plan from the build's own tree.
 
 Open (figures and causes in `doc/closure.rst` and the run records):
 
-- The clean build's sign-off verdict: r27's databases are r26's byte for
-  byte, but its top sign-off did not finish.
+- Release 1.0: the top's `signoff run --release`, the hand-off views from
+  r27 and the release notes.
 - The tree ECO's plan reads the arrivals once: it does not follow what a
   move does to the net it leaves, nor what a new load does to the
   parent's other loads (r26: one branch 18 ps later, mended by the Vt
