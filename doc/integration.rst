@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-.. |top_run| replace:: r17
-.. |tile_run| replace:: r16
+.. |top_run| replace:: r26
+.. |tile_run| replace:: r23
 
 These notes are for the team that places ``pkx_top`` in the vision
 processor. ``pkx_top`` is delivered as a hard block that holds eight copies
@@ -11,12 +11,14 @@ The tile's views come with it for the GDS merge, LVS and timing of the
 top's netlist. The ports are listed in the interface notes.
 
 The views below come from run |top_run| for the top and run |tile_run| for
-the tile. ``make handoff`` writes them into ``build/handoff/pkx_top`` and
+the tile, whose database the top of |top_run| holds unchanged. Every
+timing, size and power figure below comes from that one build. ``make
+handoff`` writes the views into ``build/handoff/pkx_top`` and
 ``build/handoff/pkx_tile`` from the routed databases that ``make signoff``
-leaves, and never rebuilds a stage. ``build/handoff/manifest.tsv`` gives
-the size and checksum of every file and the checksum of the database it
-came from. On |top_run| the whole target took 397 s at three sessions of
-one thread.
+leaves, and never rebuilds a stage. ``build/handoff/manifest.tsv`` gives the size and checksum of every
+file and the checksum of the database it came from. On |top_run| the
+target took 298 s at three sessions of one thread and wrote the top's
+views only, since the tile's were up to date.
 
 Views
 -----
@@ -41,10 +43,10 @@ file                      contents                              corners and mode
                                                                 shift
 ========================  ====================================  ==========================
 
-Sizes on |top_run|: GDS 132 MB, SPEF 91 MB, LVS netlist 20.5 MB,
-simulation netlist 5.9 MB, LEF 144 kB, each Liberty file 661 kB and each
-SDC about 380 kB. The tile's files are 41 MB, 46 MB, 6.8 MB, 3.9 MB,
-78 kB, 364 kB and 220 kB.
+Sizes on |top_run|: GDS 134 MB, SPEF 93 MB, LVS netlist 20.9 MB,
+simulation netlist 6.1 MB, LEF 144 kB, each Liberty file 661 to 662 kB
+and each SDC 367 to 381 kB. The tile's files are 41 MB, 46 MB, 6.8 MB,
+3.9 MB, 78 kB, 363 to 364 kB and 209 to 222 kB.
 
 Notes on the views:
 
@@ -53,7 +55,7 @@ Notes on the views:
   (``rtl/sim``) stand in for them.
 * The top's netlists instantiate ``pkx_tile``, whose netlists are in the
   tile's folder. The simulation netlists of both levels link with the kit's
-  cells and the two SRAM views and nothing else (317,196 leaf cells).
+  cells and the two SRAM views and nothing else (319,235 leaf cells).
 * The kit has one set of extraction rules (``rcx_patterns.rules`` has a
   single corner), so one SPEF serves every corner. Sign-off extracts once
   as well, and its SS, TT and FF files are equal to ``pkx_top.spef`` but
@@ -82,12 +84,13 @@ the routed block at every port:
 
 * ``write_timing_model`` sets the SDC's derates aside. Every setup and hold
   value is therefore written again from the derated paths, so that the
-  checks hold the block's 5% OCV. At SS this adds up to 55.7 ps of setup
-  and 43.6 ps of hold at the top's inputs.
+  checks hold the block's 5% OCV. At SS this adds up to 59.3 ps of setup
+  (``s_axil_wvalid``) and 46.1 ps of hold (``s_axil_wdata[17]``) at the
+  top's inputs.
 * The tool keeps only the late clock-to-output of each output, the slowest
   path with the largest pin capacitances. The early model moves each
   clock-to-output table by the difference to the earliest path, up to
-  36.7 ps at SS (``m_axis_tvalid``).
+  32.1 ps at SS (``scan_out[8]``).
 
 At the level above, read the model of each corner with
 ``read_liberty -max`` and its early model with ``read_liberty -min`` (in
@@ -97,7 +100,7 @@ chip's cell and net derates, and give its check arcs none
 
 * The model's checks hold for an ideal transition at the input pin. With a
   ``BUFx4_ASAP7_75t_R`` driver on every data input, setup slack falls by up
-  to 11.4 ps at SS, 7.6 ps at TT and 5.1 ps at FF (``pix_data[189]``), and
+  to 12.7 ps at SS, 8.3 ps at TT and 5.6 ps at FF (``pix_data[191]``), and
   hold slack does not fall.
 * VDD and VSS are input pins without timing in the models.
 * The shift mode has no model. Scan timing at the chip uses the netlist,
@@ -106,11 +109,16 @@ chip's cell and net derates, and give its check arcs none
   estimates.
 * The top was signed off with the tile's flow views
   (``build/pkx_tile/pkx_tile_*.lib``), which are ``write_timing_model``'s
-  own. With the tile's hand-off models in their place, the top's worst
-  hold at FF reads +0.4 ps (``u_tile_5/st_wr_data[126]`` to
-  ``u_spine_column_2.r[254]``) against sign-off's +5.3 ps, and flat timing
-  with the tile's netlist reads +4.1 ps. Setup and the hold at SS do not
-  change.
+  own. With the tile's hand-off models in their place (the model read
+  with ``-max`` and the early model with ``-min``), the top's worst hold
+  at FF reads -1.7 ps (``u_tile_0/st_wr_data[18]`` to
+  ``u_spine_column_0.r[18]``, four endpoints under zero) against
+  sign-off's +5.6 ps, and hold at SS reads +23.6 ps against +25.0 ps.
+  Setup does not change (+18.8 ps at SS, +182.2 ps at FF), and TT was not
+  read. Flat timing with the tile's netlist reads +5.2 ps at FF at its
+  worst endpoint, so the miss comes from the tile's early clock-to-output,
+  which reads these paths at least 6.9 ps worse than flat timing. Timing
+  of the top's netlist with the tile's models must allow for it.
 
 ``make check-handoff-top`` reads the abstract and both models of each
 corner back into a session of their own, under a wrapper with a port for
@@ -127,21 +135,22 @@ load. On |top_run|:
 corner  paths         ports  worst, model   worst, routed  largest
                                                            difference
 ======  ============  =====  =============  =============  ==========
-SS      input setup   381    1,001.4 ps     1,001.4 ps     0.0 ps
-SS      input hold    458    -434.6 ps      -434.6 ps      0.0 ps
-SS      output setup  376    82.1 ps        81.6 ps        0.9 ps
-SS      output hold   376    543.6 ps       543.9 ps       -0.9 ps
-TT      output setup  376    267.6 ps       267.2 ps       0.9 ps
-TT      output hold   376    406.7 ps       407.1 ps       -0.8 ps
-FF      output setup  376    369.3 ps       368.9 ps       0.9 ps
-FF      output hold   376    321.1 ps       321.5 ps       -0.8 ps
+SS      input setup   381    1,063.2 ps     1,063.2 ps     0.0 ps
+SS      input hold    458    -404.9 ps      -404.9 ps      0.0 ps
+SS      output setup  376    26.2 ps        25.8 ps        1.2 ps
+SS      output hold   376    553.5 ps       554.1 ps       -1.1 ps
+TT      output setup  376    231.7 ps       231.4 ps       1.1 ps
+TT      output hold   376    403.7 ps       404.3 ps       -1.1 ps
+FF      output setup  376    338.8 ps       338.5 ps       1.1 ps
+FF      output hold   376    318.1 ps       318.7 ps       -1.1 ps
 ======  ============  =====  =============  =============  ==========
 
-The inputs agree to 0.0 ps at TT and FF too. ``make
-check-handoff-top-fails`` shows the check failing on the FF models read as
-the SS ones (173.9 ps of input setup, 350.7 ps of output setup) and on
-``write_timing_model``'s own SS model (55.7 ps of input setup, 42.2 ps of
-input hold, 33.2 ps of output hold).
+The inputs agree to 0.0 ps at TT and FF too, and every largest output
+difference is at ``s_axil_rdata[23]``. ``make check-handoff-top-fails``
+shows the check failing on the FF models read as the SS ones (204.7 ps of
+input setup, 370.1 ps of output setup) and on ``write_timing_model``'s
+own SS model (59.3 ps of input setup, 42.3 ps of input hold, 30.0 ps of
+output hold).
 
 Clocks
 ------
@@ -168,37 +177,36 @@ from it.
 =======================================  ============  ============  ============
 figure                                   SS            TT            FF
 =======================================  ============  ============  ============
-mean arrival at the registers, ``clk``   483.4 ps      379.8 ps      326.6 ps
-mean arrival, ``s_axil_aclk``            482.2 ps      353.2 ps      280.4 ps
-top model, ``clk`` pin to the top's      398.6 to      324.9 to      280.9 to
-registers                                515.3 ps      429.5 ps      387.6 ps
-tile model, clock pin to the tile's      160.8 to      125.0 to      106.1 to
-flops                                    188.9 ps      152.1 ps      136.7 ps
+mean arrival at the registers, ``clk``   502.8 ps      397.4 ps      343.7 ps
+mean arrival, ``s_axil_aclk``            487.8 ps      357.5 ps      283.3 ps
+top model, clock tree arcs of ``clk``    273.5 to      223.8 to      195.7 to
+                                         533.6 ps      434.9 ps      390.7 ps
+``clk`` pin to the top's flops           439.1 to      351.2 to      302.6 to
+                                         533.6 ps      434.9 ps      390.7 ps
+``clk`` pin to the tiles' clock pins     273.5 to      223.8 to      195.7 to
+                                         319.6 ps      270.4 ps      244.1 ps
+tile model, clock pin to the tile's      160.9 to      124.9 to      106.1 to
+flops                                    186.7 ps      152.4 ps      137.1 ps
 =======================================  ============  ============  ============
 
 The mean arrivals are sign-off's on |top_run|, midway between the early and
-late arrival. The model rows are the clock tree arcs of the models, without
-derates and with an ideal transition at the pin. The tiles' clock pins
-come 246.4 to 287.4 ps after the ``clk`` pin on the same terms.
+late arrival with the SDC's derates. The other rows are without derates
+and with an ideal transition at the clock pin, for the rising edge. The
+model rows are the clock tree arcs of the models (``min_clock_tree_path``
+to ``max_clock_tree_path``). The top's flops and the tiles' clock pins are
+read on the routed top as the models are written, from the earliest early
+arrival to the latest late one. The earliest arc of the top's model is
+therefore a tile's clock pin (``u_tile_0/clk`` at SS), and its latest is
+a top flop.
 
 Flat timing of |top_run|, with the 5% late derate and a ``BUFx4`` driver
-on the ``clk`` pin, reads 472.0 to 580.5 ps at SS at the top's flops,
-491.2 to 556.1 ps at the tiles' flops and 508.5 to 570.8 ps at the SRAM
-clock pins, over 45,098 sinks. The latest is
-``u_spine_column_0.drain_data[130]``, so the insertion limit is met. The
-skew of 108.5 ps misses the 100 ps limit. The skew swaps of the Vt ECO
-stage bring it to 94.4 ps on r19 and 94.5 ps on r20, and these views come
-from neither. Inside the tile, |tile_run|'s flat reading puts the flops
-184 to 206 ps after the tile's clock pin at 32 ps of pin slew.
-
-r25, the latest top that reads SIGNOFF PASS, with the ECO stages with
-routing, reads 522.0 to 613.6 ps flat at SS over 45,356 sinks: 91.6 ps of
-skew, and 18.6 ps over the insertion limit at the read-data flops of
-``g_line_buffer[3]`` (``runs/r25_eco.rst``). Its sign-off mean arrival at
-``clk`` is 521.3 ps at SS, 410.0 ps at TT and 352.2 ps at FF. ``make
-handoff`` wrote the views again from r25 (469 s), and ``make
-check-handoff-top`` passed at the three corners within 1.2 ps; the other
-figures of this document are still those of |top_run| and |tile_run|.
+on the ``clk`` pin, reads 507.0 to 585.4 ps at SS at the top's flops,
+513.6 to 577.6 ps at the tiles' flops and 536.7 to 582.5 ps at the SRAM
+clock pins, over 45,356 sinks. The latest is
+``u_spine_column_1.u_row_held.q[30]``, so the insertion limit is met with
+9.6 ps to spare, and the skew of 78.4 ps meets the 100 ps limit. Inside
+the tile, |tile_run|'s flops come 184.5 to 203.9 ps after the tile's clock
+pin at SS, with the 5% late derate and 32 ps of slew at the pin.
 
 Resets
 ------
@@ -249,19 +257,19 @@ the edge at the clock pin.
 inputs                 latest arrival   hold time, SS    hold time, FF
                        at SS
 =====================  ===============  ===============  ===============
-``pix_*``              1,031.4 ps       287.4 ps         251.3 ps
-``m_axis_tready``      1,045.3 ps       370.7 ps         262.2 ps
-``rst_n``              1,060.1 ps       304.6 ps         251.9 ps
-``s_axil_*``           1,723.7 ps       339.6 ps         200.4 ps
+``pix_*``              1,097.6 ps       367.2 ps         298.2 ps
+``m_axis_tready``      1,093.2 ps       394.7 ps         295.4 ps
+``rst_n``              1,105.0 ps       396.9 ps         296.2 ps
+``s_axil_*``           1,671.8 ps       306.3 ps         194.5 ps
 =====================  ===============  ===============  ===============
 
 =====================  ===============  ===============  ===============
 outputs                clock to output  clock to output  clock to output
                        at SS, latest    at SS, earliest  at FF, earliest
 =====================  ===============  ===============  ===============
-``m_axis_*``           852.9 ps         596.4 ps         380.9 ps
-``s_axil_*``           802.8 ps         566.4 ps         329.1 ps
-``scan_out``           887.9 ps         551.6 ps         365.5 ps
+``m_axis_*``           736.9 ps         564.0 ps         374.2 ps
+``s_axil_*``           772.4 ps         560.3 ps         325.4 ps
+``scan_out``           943.3 ps         621.8 ps         411.8 ps
 =====================  ===============  ===============  ===============
 
 Pins and floorplan
@@ -298,17 +306,19 @@ figure                                  value
 ======================================  ============================================
 supply                                  0.63 V at SS (100 C), 0.70 V at TT (25 C),
                                         0.77 V at FF (0 C)
-power on the sustained workload, TT     318.4 mW, the tiles included (17.66 mW each)
-static IR drop at the top (|top_run|)   VDD 1.95% (13.7 mV), VSS 2.07% (14.5 mV),
+power on the sustained workload, TT     318.7 mW, the tiles included (17.66 mW each)
+static IR drop at the top (|top_run|)   VDD 1.95% (13.7 mV), VSS 1.99% (13.9 mV),
                                         limit 2.5%
 static IR drop in the tile              0.37%, limit 0.5%
 ======================================  ============================================
 
 The IR-drop limit of 3% per rail is shared as 0.5% inside the tile and
-2.5% at the top. The line buffers draw about 1.9 W/mm2, so the M8 and M9
-pitch is tightened over them. Each 64x256 line buffer counts 3.0 mW and
-each 64x64 state macro 1.2 mW in the power and drop figures, which are
-therefore estimates.
+2.5% at the top. A line buffer's 3.0 mW budget comes to about 1.9 W/mm2
+over its outline, so M8 and M9 keep their 6 um pitch over the whole
+block. Sign-off counts each SRAM with its Liberty power and adds 3.0 mW
+for each 64x256 line buffer (5.8 mW in all) and 1.2 mW for each 64x64
+state macro (6.7 mW in all). The SRAMs' power is only what their Liberty
+and these additions state, so the power and drop figures are estimates.
 
 Scan
 ----
@@ -322,15 +332,15 @@ gate. Shift runs at 100 MHz on both clocks. Chains never cross between
 ``scan_in`` and    clock            chains
 ``scan_out`` bits
 =================  ===============  ==============================================
-0 to 8             ``clk``          top chains 0 to 8, 648 or 649 flops each
+0 to 8             ``clk``          top chains 0 to 8, 668 or 669 flops each
 9                  ``s_axil_aclk``  top chain 9, the 74 AXI4-Lite registers
-10 to 13           ``clk``          top chains 10 to 13, 648 or 649 flops each
+10 to 13           ``clk``          top chains 10 to 13, 668 or 669 flops each
 ``14 + 8t + c``    ``clk``          chain ``c`` of tile ``t`` (``t`` and ``c`` 0 to
                                     7), 572 or 573 flops, wired straight to the
                                     tile's ports
 =================  ===============  ==============================================
 
-The top has 8,503 scan flops and each tile 4,579. ``make check-scan-top``
+The top has 8,761 scan flops and each tile 4,579. ``make check-scan-top``
 shifts every chain of the routed netlists.
 
 ECO
@@ -353,12 +363,11 @@ A functional ECO goes as follows:
    incremental global routing and one detailed-routing pass over the die
    followed by the router's repair passes, to zero violations. ``make
    tile-final-eco ECO_FROM=<folder> ECO_OUT=<folder>`` runs the tile's
-   (``flow/pkx_tile/eco.tcl``, one hold cell ahead of the worst hold
-   endpoint at FF) into a folder of its own and times its input and its
-   output one corner a session; it is the template for a tile ECO. The
-   top's flow has such a stage of its own, ``5_2_eco``
-   (``flow/pkx_top/eco.tcl``), which splits its slowest clock nets and puts
-   hold cells ahead of the flops that a tile drives straight.
+   ECO (``flow/pkx_tile/eco.tcl``, one hold cell ahead of the endpoint
+   with the least hold slack at FF) on a routed tile into a folder of its
+   own, times its input and its output at SS and FF one corner a session,
+   and fails on negative slack after the change. It is the template for a
+   tile ECO.
 #. The final stage extracts the layout, and the GDS is streamed. The ECO
    has its own sign-off configuration with the same limits, a ``[frozen]``
    table against the signed-off database, equivalence against the patched
@@ -367,10 +376,41 @@ A functional ECO goes as follows:
    the tile's views, so the top is timed and signed off again with them,
    and the tile's pins must not move.
 
+The top's flow runs ECO stages of its own between the detailed route and
+the final stage, each on the database of the one before:
+
+=============  =======  ==========================================================
+stage          routing  change
+=============  =======  ==========================================================
+``5_2_eco``    yes      every register-tree net over 140 ps of routed slew at SS
+                        with four loads or more is cut in two halves, the far half
+                        driven by a copy of the driver; every top flop whose worst
+                        hold path at FF through a tile output is under 15 ps gets
+                        an ``HB1xp67`` ahead of it, where 40 ps of setup at SS
+                        remain (``flow/pkx_top/eco.tcl``)
+``5_2_tree``   yes      the input of a late subtree of the ``clk`` tree is hung on
+                        an earlier net of the same branch within 50 um (15 um for
+                        a register), so that its latest sink comes to 588 ps
+                        (``flow/pkx_top/tree_eco.tcl``)
+``5_2_hold``   yes      every endpoint under 8 ps of hold at SS, TT or FF (15 ps
+                        through a tile output) gets a chain of ``HB1xp67``, one
+                        for each 11 ps of shortfall and at most four, as long as
+                        20 ps of setup at SS remain
+                        (``flow/pkx_top/hold_eco.tcl``)
+``5_2_vt``     no       clock tree cells take another Vt flavour for skew, and the
+                        latest branch a faster one while it is past 590 ps; data
+                        cells then take a slower flavour for hold and a faster one
+                        for setup (``flow/pkx_top/vt_eco.tcl``)
+=============  =======  ==========================================================
+
+The stages with routing use the procedures of ``flow/eco/eco.tcl`` and
+route only the changed nets. Nets that reach a tile's clock pin are left
+alone by ``5_2_eco`` and ``5_2_tree``.
+
 The block has no spare cells, and its fill is filler and decap cells
 without logic. A metal-only ECO can therefore only reconnect cells that are
 already placed, such as a tie, a buffer or a gate whose inputs are swapped.
 Its ``[frozen]`` table keeps the base layers, the same cells in the same
-places with the fill. The Vt swaps of the Vt ECO stage change implant
+places with the fill. The Vt swaps of ``5_2_vt`` change implant
 layers and are not metal-only. A change that needs a new gate needs base
 layers as well and goes as a functional ECO.
