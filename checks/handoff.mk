@@ -23,9 +23,10 @@ define handoff_session
 	@grep -hE '^(views|ports):' $(HANDOFF_WORK)/logs/$(2).log
 endef
 
-# Arguments: level, further inputs of its stamp. The GDS and SPEF are
-# copies. One SPEF serves every corner, because the kit has one set of
-# extraction rules.
+# Arguments: level, further inputs of its stamp, further inputs of each
+# corner's models (with % for the corner), more environment of the models'
+# session. The GDS and SPEF are copies. One SPEF serves every corner,
+# because the kit has one set of extraction rules.
 define handoff_level
 $(call content_stamp,$(HANDOFF_WORK)/stamps/$(1).md5,$(BUILD)/$(1)/6_final.odb $(BUILD)/$(1)/6_final.spef \
   $(BUILD)/$(1)/6_final.gds constraints/$(1).sdc $(2) $(HANDOFF_SCRIPTS))
@@ -41,8 +42,8 @@ $(HANDOFF_DIR)/$(1)/$(1).spef: $(HANDOFF_WORK)/stamps/$(1).md5
 # Each corner's session writes the model for setup and the early one for
 # hold, and the slow corner's the abstract and the netlists.
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib): $(HANDOFF_DIR)/$(1)/$(1)_%.lib: \
-  $(HANDOFF_WORK)/stamps/$(1).md5 flow/handoff/views.tcl
-	$$(call handoff_session,$(1),views_$(1)_$$*,flow/handoff/views.tcl,SIGNOFF_MODE=func HANDOFF_CORNER=$$*)
+  $(HANDOFF_WORK)/stamps/$(1).md5 flow/handoff/views.tcl $(3)
+	$$(call handoff_session,$(1),views_$(1)_$$*,flow/handoff/views.tcl,SIGNOFF_MODE=func HANDOFF_CORNER=$$* $(4))
 
 $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(1)/$(1)_$(corner)_early.lib: $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib ;
 )
@@ -64,8 +65,14 @@ HANDOFF_VIEWS += $(addprefix $(HANDOFF_DIR)/$(1)/$(1),.gds .spef .lef _lvs.v _si
   $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),_$(mode)_$(corner).sdc)))
 endef
 
+# The tile's models are written at the transitions that the routed top
+# gives its clock pins at the model's corner (flow/handoff/tile_clock.tcl).
+$(HANDOFF_WORK)/$(TILE)_clock_%.tcl: $(HANDOFF_WORK)/stamps/$(TOP).md5 flow/handoff/tile_clock.tcl
+	$(call handoff_session,$(TOP),clock_$(TILE)_$*,flow/handoff/tile_clock.tcl,\
+	  SIGNOFF_MODE=func HANDOFF_CORNER=$* HANDOFF_CLOCK_FILE=$@)
+
 HANDOFF_VIEWS :=
-$(eval $(call handoff_level,$(TILE)))
+$(eval $(call handoff_level,$(TILE),,$(HANDOFF_WORK)/$(TILE)_clock_%.tcl,HANDOFF_CLOCK_TRANSITION=$(HANDOFF_WORK)/$(TILE)_clock_$$*.tcl))
 $(eval $(call handoff_level,$(TOP),$(foreach corner,$(HANDOFF_CORNERS),$(TILE_VIEW_DIR)/$(TILE)_$(corner).lib)))
 
 # Every file with its size and checksum, and the databases it came from.
@@ -98,7 +105,7 @@ handoff:
 # The input checks of the model are taken from the same derated paths, so
 # they must agree to rounding. The tolerance covers the output arcs, which
 # write_timing_model takes from the output buffer's table at a lumped load
-# (0.9 ps from the routed top in r17).
+# (1.2 ps on r26's routed top, whose databases r27 repeats).
 HANDOFF_CHECK_DIR := $(HANDOFF_WORK)/check
 HANDOFF_TOLERANCE_PS ?= 2.0
 HANDOFF_LINES := '^(PASS|FAIL|NOTE)'
@@ -154,3 +161,44 @@ check-handoff-top-fails: $(HANDOFF_DIR)/$(TOP)/$(TOP).lef $(HANDOFF_DIR)/$(TOP)/
 	done
 	@grep '^FAIL' $(HANDOFF_CHECK_DIR)/fails_raw.log
 	@echo "the hand-off check rejects write_timing_model's own model as expected"
+
+# THE TILE'S MODELS AT THE TOP
+# The routed top is timed at every corner with the tile's hand-off models
+# in place of its flow view (flow/handoff/tile_models.tcl): the model for
+# setup, the early model for hold. An integrator timing pkx_top's netlist
+# with them must find it met, so a negative worst setup or hold fails.
+handoff_tile_check = BLOCK=$(TOP) BLOCK_DIR=$(BUILD)/$(TOP) NUM_THREADS=$(HANDOFF_THREADS) SIGNOFF_MODE=func \
+  HANDOFF_CORNER=$(1) HANDOFF_TILE_LATE=$(2) HANDOFF_TILE_EARLY=$(3) HANDOFF_CHECK_REPORT=$(HANDOFF_CHECK_DIR)/$(4).txt \
+  $(HANDOFF_OPENROAD) flow/handoff/tile_models.tcl > $(HANDOFF_CHECK_DIR)/$(4).log 2>&1
+
+.PHONY: check-handoff-tile check-handoff-tile-fails
+check-handoff-tile: $(foreach corner,$(HANDOFF_CORNERS),\
+  $(HANDOFF_DIR)/$(TILE)/$(TILE)_$(corner).lib $(HANDOFF_DIR)/$(TILE)/$(TILE)_$(corner)_early.lib)
+	@mkdir -p $(HANDOFF_CHECK_DIR)
+	@failed=0; \
+	for corner in $(HANDOFF_CORNERS); do \
+	  model=$(HANDOFF_DIR)/$(TILE)/$(TILE)_$${corner}; \
+	  $(call handoff_tile_check,$${corner},$${model}.lib,$${model}_early.lib,tile_models_$${corner}) || failed=1; \
+	  grep -E $(HANDOFF_LINES) $(HANDOFF_CHECK_DIR)/tile_models_$${corner}.log || failed=1; \
+	done; \
+	exit $$failed
+
+# The check must fail on the tile's models written as they were before
+# the clock pin transition was given (0 ps at clk): on r27's databases
+# hold at FF reads -1.7 ps with them. On another build they may pass, and
+# this target then says so and fails.
+HANDOFF_ZERO_DIR := $(HANDOFF_CHECK_DIR)/zero_transition
+check-handoff-tile-fails:
+	@mkdir -p $(HANDOFF_ZERO_DIR)/views $(HANDOFF_ZERO_DIR)/work/logs
+	@BLOCK=$(TILE) BLOCK_DIR=$(BUILD)/$(TILE) NUM_THREADS=$(HANDOFF_THREADS) HANDOFF_VIEWS=$(HANDOFF_ZERO_DIR)/views \
+	  HANDOFF_WORK=$(HANDOFF_ZERO_DIR)/work SIGNOFF_MODE=func HANDOFF_CORNER=FF HANDOFF_CLOCK_TRANSITION= \
+	  $(HANDOFF_OPENROAD) flow/handoff/views.tcl > $(HANDOFF_ZERO_DIR)/work/logs/views.log 2>&1 \
+	  || { tail -n 20 $(HANDOFF_ZERO_DIR)/work/logs/views.log; echo "the tile's models at 0 ps were not written"; exit 1; }
+	@grep -h '^views:' $(HANDOFF_ZERO_DIR)/work/logs/views.log
+	@if $(call handoff_tile_check,FF,$(HANDOFF_ZERO_DIR)/views/$(TILE)_FF.lib,$(HANDOFF_ZERO_DIR)/views/$(TILE)_FF_early.lib,tile_models_fails); then \
+	  grep -E $(HANDOFF_LINES) $(HANDOFF_CHECK_DIR)/tile_models_fails.log; \
+	  echo "the check passed the tile's models written at 0 ps"; exit 1; fi
+	@grep -Eq '^FAIL handoff $(TILE) models in $(TOP) FF: setup [0-9.]+ ps, hold -[0-9.]+ ps' $(HANDOFF_CHECK_DIR)/tile_models_fails.log \
+	  || { tail -n 5 $(HANDOFF_CHECK_DIR)/tile_models_fails.log; echo "the check failed, but not on hold"; exit 1; }
+	@grep '^FAIL' $(HANDOFF_CHECK_DIR)/tile_models_fails.log
+	@echo "the check rejects the tile's models written at 0 ps as expected"

@@ -107,18 +107,50 @@ chip's cell and net derates, and give its check arcs none
   SPEF and shift SDC.
 * Paths through an SRAM rest on its typical-only view, so the figures are
   estimates.
+* The tile's models are written for the transitions that the routed top
+  gives the tile's clock pins at the model's corner: the late model for
+  the largest and the early model for the smallest
+  (``flow/handoff/tile_clock.tcl``, whose output the tile's models
+  session reads). The clock-to-output tables are indexed by the output
+  load alone, so the transition at ``clk`` when a model is written holds
+  wherever the model is used. On |top_run| the eight tile pins see
+
+  ======  ==============================================
+  corner  rising transition at ``u_tile_*/clk``
+  ======  ==============================================
+  SS      36.1 ps (``u_tile_7``) to 135.8 ps (``u_tile_3``)
+  TT      31.1 ps (``u_tile_2``) to 132.1 ps (``u_tile_3``)
+  FF      29.7 ps (``u_tile_2``) to 132.8 ps (``u_tile_3``)
+  ======  ==============================================
+
+  Written at 0 ps, as before, the early model read the tile's outputs too
+  early: timing the routed top with the tile's hand-off models in place
+  of its flow view gave hold -1.7 ps at FF (``u_tile_0/st_wr_data[18]``
+  to ``u_spine_column_0.r[18]``), where flat timing reads +6.2 ps on the
+  same path. ``make check-handoff-tile`` times the routed top at every
+  corner with the tile's models (``-max``) and early models (``-min``),
+  and fails on a negative worst setup or hold. With the models at the
+  transitions above it reads
+
+  ======  ==========  ==========  ==================================
+  corner  setup       hold        sign-off, tile's flow view
+  ======  ==========  ==========  ==================================
+  SS      +18.8 ps    +25.0 ps    +18.8 ps, +25.0 ps
+  TT      +132.9 ps   +16.4 ps    +132.9 ps, +16.4 ps
+  FF      +182.2 ps   +2.9 ps     +182.2 ps, +5.6 ps
+  ======  ==========  ==========  ==================================
+
+  The worst hold at FF is still ``u_spine_column_0.r[18]``, 3.3 ps below
+  flat timing, since ``u_tile_0/clk`` sees 93.5 ps where the early model
+  takes 29.7 ps. ``make check-handoff-tile-fails`` writes the FF models at
+  0 ps and shows the check failing on them (hold -1.7 ps).
+* The top's model keeps an ideal transition at its own ``clk`` and
+  ``s_axil_aclk`` ports, since the chip's clock driver is not known here.
 * The top was signed off with the tile's flow views
-  (``build/pkx_tile/pkx_tile_*.lib``), which are ``write_timing_model``'s
-  own. With the tile's hand-off models in their place (the model read
-  with ``-max`` and the early model with ``-min``), the top's worst hold
-  at FF reads -1.7 ps (``u_tile_0/st_wr_data[18]`` to
-  ``u_spine_column_0.r[18]``, four endpoints under zero) against
-  sign-off's +5.6 ps, and hold at SS reads +23.6 ps against +25.0 ps.
-  Setup does not change (+18.8 ps at SS, +182.2 ps at FF), and TT was not
-  read. Flat timing with the tile's netlist reads +5.2 ps at FF at its
-  worst endpoint, so the miss comes from the tile's early clock-to-output,
-  which reads these paths at least 6.9 ps worse than flat timing. Timing
-  of the top's netlist with the tile's models must allow for it.
+  (``build/pkx_tile/pkx_tile_*.lib``), ``write_timing_model``'s own,
+  written at an ideal clock transition. Flat timing with the tile's
+  netlist and SPEF covers the difference (+5.2 ps of hold at FF at its
+  worst endpoint).
 
 ``make check-handoff-top`` reads the abstract and both models of each
 corner back into a session of their own, under a wrapper with a port for
@@ -185,13 +217,14 @@ top model, clock tree arcs of ``clk``    273.5 to      223.8 to      195.7 to
                                          533.6 ps      434.9 ps      390.7 ps
 ``clk`` pin to the tiles' clock pins     273.5 to      223.8 to      195.7 to
                                          319.6 ps      270.4 ps      244.1 ps
-tile model, clock pin to the tile's      160.9 to      124.9 to      106.1 to
-flops                                    186.7 ps      152.4 ps      137.1 ps
+tile model, clock pin to the tile's      169.5 to      130.9 to      110.7 to
+flops                                    206.6 ps      168.0 ps      149.5 ps
 =======================================  ============  ============  ============
 
 The mean arrivals are sign-off's on |top_run|, midway between the early and
-late arrival with the SDC's derates. The other rows are without derates
-and with an ideal transition at the clock pin, for the rising edge. The
+late arrival with the SDC's derates. The other rows are without derates,
+for the rising edge, with an ideal transition at the top's clock pin and,
+in the tile model's row, the tile pins' range of transitions above. The
 model rows are the clock tree arcs of the models (``min_clock_tree_path``
 to ``max_clock_tree_path``). The top's flops and the tiles' clock pins are
 read on the routed top as the models are written, from the earliest early

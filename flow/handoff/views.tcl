@@ -15,6 +15,27 @@ if {$::env(SIGNOFF_MODE) ne "func"} { pkx::fail "timing models are written in th
 handoff::open_routed $corner
 handoff::read_constraints_without constraints/$name.sdc $work/${name}_${corner}_model.sdc {set_driving_cell set_load}
 
+# CLOCK PIN TRANSITION
+# Without a driver, the clock port's transition is 0 ps. The tile's views
+# take the range of transitions at its clock pins on the routed top
+# (flow/handoff/tile_clock.tcl), so that the late model reads the largest
+# and the early model the smallest. The top's model keeps 0 ps: the chip's
+# clock driver is not known here.
+set clock_note "clock pin transition 0 ps"
+if {[info exists ::env(HANDOFF_CLOCK_TRANSITION)] && $::env(HANDOFF_CLOCK_TRANSITION) ne ""} {
+  set transition_file $::env(HANDOFF_CLOCK_TRANSITION)
+  if {![file isfile $transition_file]} { pkx::fail "no clock pin transition file $transition_file" }
+  pkx::read_constraints $transition_file
+  set handle [open $transition_file]
+  set transition_text [read $handle]
+  close $handle
+  if {![regexp -line {^set_input_transition -min ([0-9.]+) } $transition_text -> transition_min]
+      || ![regexp -line {^set_input_transition -max ([0-9.]+) } $transition_text -> transition_max]} {
+    pkx::fail "$transition_file: no -min and -max transition"
+  }
+  set clock_note "clock pin transition $transition_min ps early, $transition_max ps late"
+}
+
 # ABSTRACT AND NETLISTS
 # These do not depend on the corner, so only the slow corner's session
 # writes them. The LVS netlist keeps taps, fill and decap cells and the
@@ -114,6 +135,8 @@ if {!$rewritten} { pkx::fail "$raw has no setup or hold value" }
 # from it, at SS up to 37 ps after the earliest path. A second model, read
 # for hold (read_liberty -min), moves each clock-to-output table by the
 # difference between the late and the early arrival, without derates.
+# With a clock pin transition range, the late arrival is taken at its
+# largest and the early one at its smallest transition.
 unset_timing_derate
 set spans [dict create]
 foreach port [all_outputs] {
@@ -172,7 +195,7 @@ foreach {file text note} [list \
   set handle [open $file w]
   foreach line $text {
     if {[regexp {^\s*comment\s*:} $line]} {
-      set line "  comment : \"$name at $corner from 6_final, functional mode; $note\";"
+      set line "  comment : \"$name at $corner from 6_final, functional mode, $clock_note; $note\";"
     }
     puts $handle $line
   }
@@ -182,3 +205,4 @@ puts [format "views: %s_%s.lib, %d check values with derates, setup up to %.1f p
   $name $corner $rewritten {*}[dict get $largest setup_rising] {*}[dict get $largest hold_rising]]
 puts [format "views: %s_%s_early.lib, %d clock-to-output tables moved, up to %.1f ps earlier (%s)" \
   $name $corner $moved {*}$widest]
+puts "views: ${name}_$corner.lib and ${name}_${corner}_early.lib, $clock_note"
