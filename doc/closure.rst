@@ -18,9 +18,10 @@ figure first appears and in the run table at the end. The run records in
 Sign-off status
 ---------------
 
-The design is not signed off. It counts as signed off when one ``make
-signoff`` from a clean checkout gives SIGNOFF PASS at both levels and
-every own check passes. No run has done that yet.
+The design is signed off by r27: one ``make signoff`` from a clean clone
+gave SIGNOFF PASS at both levels and every own check passed, which is
+when the requirements count it signed off. Release 1.0 takes r27's
+figures (``doc/release.rst``).
 
 ====  ==========================  ==========================  ========  ========  ================================
 run   commit                      build                       tile      top       own checks
@@ -40,7 +41,15 @@ r25   c854223, 1575bfe, f7a24bc   r24's build to the route,   PASS, 27  PASS, 29
                                   then the ECO stages         checks    checks    insertion and hold at FF
 r26   c81f420                     r24's build to the route,   PASS, 27  PASS, 29  24 of 24
                                   then the ECO stages         checks    checks
+r27   b9f2b1d, then e28ee25       clean clone, one run        PASS, 26  PASS, 28  24 of 24
+                                                              passed    passed
 ====  ==========================  ==========================  ========  ========  ================================
+
+r27's verdict lines count 26 and 28 passed checks. Its record check read
+not applicable at both levels: ``make signoff`` runs ``signoff run
+--record``, which writes the figures to ``runs/signoff.csv`` instead of
+comparing them. The release runs without ``--record`` compare them
+(``runs/r29_release.rst``).
 
 r16 is the only clean build that passed sign-off at both levels, and it
 missed flat skew alone. r20 passes sign-off and all flat items, but it is
@@ -953,10 +962,12 @@ the kit carries none. Figures and the check's weak points are in
 Failed, waived and unchecked
 ----------------------------
 
-Failed in the latest build (r26, c81f420, on r24's databases up to the
-route): nothing. Both levels read SIGNOFF PASS and all 24 own checks
-pass. r25's two flat misses pass: insertion 585.4 ps (613.6 ps in r25)
-and hold at FF +5.2 ps (-0.7 ps in r25).
+Failed in the latest build (r27, the clean build at b9f2b1d and
+e28ee25): nothing. Both levels read SIGNOFF PASS and all 24 own checks
+pass, with r26's figures; the release runs on r27's databases pass too
+(``runs/r29_release.rst``). r25's two flat misses pass since r26:
+insertion 585.4 ps (613.6 ps in r25) and hold at FF +5.2 ps (-0.7 ps in
+r25).
 
 Failed in the latest clean build (r24, 3c6abf4) and passing in r25: the
 top's electrical section (one clock net at 337.0 ps against 320 ps), its
@@ -973,11 +984,27 @@ Open against the plan or with little margin:
   plan's reading at placement parasitics (r24).
 * The register files' power: 5.5 mW each in Liberty against the 1.2 mW
   that the IR budget and sign-off's IR check use.
-* The tree repair stage did not repeat (r24, r24b, r26's clean clone);
-  since b9f2b1d the mirroring runs in the global-route stage's fresh
-  session, which gave r24's global route byte for byte, but no clean
-  build at that commit has run to the end. The tile's detailed route at
-  8 threads differed between r10 and r16 and repeated in r19 and r26.
+* The tree repair stage did not repeat (r24, r24b, r26's clean clone)
+  until b9f2b1d moved the mirroring to the global-route stage's fresh
+  session. Since then r27 and r28, two clean clones, built the same
+  databases through the detailed route (``5_route.odb`` 4e1a5c90376d in
+  both; r28's later stages in ``runs/r29_release.rst``). The tile's
+  detailed route at 8 threads differed between r10 and r16 and repeated
+  in r19 and r26.
+* The top's tree reaches the eight tile clock pins through leaf buffers
+  that each drive two tile pins up to 103 um apart
+  (``clkbuf_leaf_8_clk`` drives ``u_tile_1`` and ``u_tile_3``). The pins
+  see rising transitions of 36.1 to 135.8 ps at SS (r27), where the
+  tile's own sign-off drives ``clk`` through the SDC's
+  ``BUFx4_ASAP7_75t_R``. Flat timing, with the tiles' netlists under the
+  top's tree, meets every path (hold inside the tiles +10.2 ps at FF),
+  and the tile's hand-off models are written for the measured range
+  (``doc/integration.rst``, Timing models). A tree that buffers each tile
+  pin on its own needs a new clock stage and was not built.
+* Timing the routed top with the tile's hand-off models reads hold
+  +2.9 ps at FF (``make check-handoff-tile``, r27's databases), 2.7 ps
+  under sign-off's +5.6 ps with the tile's flow views, since one early
+  model serves eight pins with different transitions.
 * The tree ECO's plan reads the arrivals once and does not bound what a
   new load does to its parent's other loads: in r26 one branch came
   18 ps later (``u_spine_column_1.u_row_held``, 600.7 ps after the
@@ -1023,6 +1050,9 @@ Not checked, or checked only in part:
 * The side-by-side simulations of tile 109 and top 91 ran outside the
   committed checks; the gate checkers and the reciprocal sweep are
   committed as own checks.
+* The tile's hand-off models are checked at the top
+  (``make check-handoff-tile``) in the functional mode only, since the
+  shift mode has no timing model.
 * No clean ``make signoff`` was run at r17's commit, and r17 and r20 stand
   on a clock stage whose stamp was rewritten by hand.
 * r24 ran in four passes at four commits, and its tile was built at

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-.. |top_run| replace:: r26
+.. |top_run| replace:: r27
 .. |tile_run| replace:: r23
 
 These notes are for the team that places ``pkx_top`` in the vision
@@ -10,15 +10,17 @@ of ``pkx_tile`` and 21 SRAM macros. The chip integrates ``pkx_top`` alone.
 The tile's views come with it for the GDS merge, LVS and timing of the
 top's netlist. The ports are listed in the interface notes.
 
-The views below come from run |top_run| for the top and run |tile_run| for
-the tile, whose database the top of |top_run| holds unchanged. Every
-timing, size and power figure below comes from that one build. ``make
-handoff`` writes the views into ``build/handoff/pkx_top`` and
-``build/handoff/pkx_tile`` from the routed databases that ``make signoff``
-leaves, and never rebuilds a stage. ``build/handoff/manifest.tsv`` gives the size and checksum of every
-file and the checksum of the database it came from. On |top_run| the
-target took 298 s at three sessions of one thread and wrote the top's
-views only, since the tile's were up to date.
+The views below come from run |top_run|, the clean build of release 1.0
+(its databases are r26's byte for byte), for the top and run
+|tile_run| for the tile, whose database the top of |top_run| holds
+unchanged. Every timing, size and power figure below comes from that one
+build. ``make handoff`` writes the views into ``build/handoff/pkx_top``
+and ``build/handoff/pkx_tile`` from the routed databases that ``make
+signoff`` leaves, and never rebuilds a stage.
+``build/handoff/manifest.tsv`` gives the size and checksum of every file
+and the checksum of the database it came from. On |top_run| at 09be280
+the target wrote the views of both levels in 357 s at three sessions of
+one thread (``runs/r29_release.rst``).
 
 Views
 -----

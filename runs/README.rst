@@ -310,13 +310,23 @@ stage was not reached.
      - 0
      - 0
      - -
-   * - r28 (in `r27 <r27_clean_build.rst>`_)
+   * - r28 (in `r27 <r27_clean_build.rst>`_ and `r29 <r29_release.rst>`_)
      - e28ee25
      - top, W = 5
-     - second clean clone to the global route: every database the same as r27's
+     - second clean clone: every database the same as r27's through the detailed route (``5_route.odb``)
      - -
      - -
      - -
      - -
      - -
+     - -
+   * - `r29 <r29_release.rst>`_
+     - 88e1797, then the release commit
+     - both, W = 5
+     - release bars on r27's databases: ``signoff run --release`` SIGNOFF PASS at both levels (tile 27 checks, top 29); ``make handoff`` at the release commit with the tile's models at the tile pins' clock transitions; ``check-handoff-top`` and ``check-handoff-tile`` pass (top with the tile's models: hold +2.9 ps at FF, was -1.7 ps)
+     - as r27
+     - 0
+     - as r27
+     - 0
+     - 0
      - -

@@ -29,7 +29,7 @@ top 4_1_cts.odb     a3e4ea74ba36   same                   same
 top 4_2_skew.odb    d4cc50c3bfb2   same                   same
 top 4_cts.odb       a2f201f4863b   2d12fbdda27b           same
 top 5_1_groute.odb  b3282120b25d   same                   same
-top 5_route.odb     4e1a5c90376d   same                   not run
+top 5_route.odb     4e1a5c90376d   same                   same
 top 5_2_eco.odb     87f905816474   same                   not run
 top 5_2_tree.odb    c42d914bf86a   same                   not run
 top 5_2_hold.odb    30ac3b9943bb   same                   not run
@@ -48,10 +48,11 @@ their ``*DATE`` line. The two top GDS files have the same size and
 differ in 1,098 bytes (the tile's in bytes near its end); they were not
 parsed to confirm that these bytes are the records' time stamps.
 
-r28 repeats r27 through the global route, the tree repair's database
-included. Its detailed route was not run: two detailed routes of the top
-do not fit in the machine's memory side by side, and r27's ECO stages
-took the time after it.
+r28 repeats r27 through the detailed route, the tree repair's database
+included. Its detailed route ran later, alone among the top's routes, in
+4,074 s at 8 threads (r27: 3,885 s) and gave r27's ``5_route.odb``
+(``runs/r29_release.rst``). Its ECO stages were still running when the
+release was cut.
 
 Sign-off
 --------
@@ -65,8 +66,9 @@ passed), and 24 of 24 own checks pass. Every numeric figure of the top's
   PASS flat skew func SS: 78.4 ps (min 507.0, mean 537.5, max 585.4) over 45356 sinks, 37 of them SRAM pins, limit 100.0 ps
   PASS flat hold func FF: WNS 5.2 ps, TNS 0.0 ps
 
-``make handoff`` from r27 was running when the session ended. Release
-1.0 is not cut.
+``make handoff`` from r27 was stopped with the session. It ran again at
+09be280 with the release's view scripts, and the release runs on r27's
+databases are recorded in ``runs/r29_release.rst``.
 
 ``signoff run signoff/pkx_tile.toml --release -j 3`` on the same tile
 databases (r23's, in a scratch build folder) read **SIGNOFF PASS**, 27

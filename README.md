@@ -13,89 +13,79 @@ window of W = 5 rows.
 
 ![pkx_top after detailed routing](runs/pictures/pkx_top_route.png)
 
-`pkx_top` after detailed routing and its ECO stages (run r26): the eight
-tiles in two rows, the spine between them with the line buffers on its
-center line and the state macros beside the tile pins, and the pixel and
-result ports on the west and east edges.
+`pkx_top` after detailed routing and its ECO stages (run r26, whose
+databases r27 rebuilt byte for byte): the eight tiles in two rows, the
+spine between them with the line buffers on its center line and the
+state macros beside the tile pins, and the pixel and result ports on the
+west and east edges.
 
-**Both levels read SIGNOFF PASS in r26 and all 24 own checks pass.**
-r26 (`runs/r26_tree_eco.rst`) ran `make signoff` at c81f420 on r24's
-databases up to the detailed route: the tile reads SIGNOFF PASS with 27
-checks, the top with 29, and flat timing passes (insertion 585.4 ps, skew
-78.4 ps, hold +5.2 ps at FF). The clean build r27 (`runs/r27_clean_build.rst`,
-a clean clone at b9f2b1d and e28ee25) rebuilt every database of r26 byte
-for byte, from the global route through `6_final.odb`, and a second clean
-build (r28) repeated r27 through the global route. r27's `make signoff`
-ended with SIGNOFF PASS at both levels (tile 26 checks passed, top 28,
-as the verdict lines count them) and all 24 own checks pass, with every
-top figure equal to r26's. Release 1.0 is not cut yet.
+**Release 1.0** (`doc/release.rst`, tag `v1.0`). Both levels are signed
+off: r27, a `make signoff` from a clean clone at b9f2b1d and e28ee25
+(`runs/r27_clean_build.rst`), read SIGNOFF PASS for `pkx_tile` and
+`pkx_top` and all 24 own checks pass. No stage input changed between
+those commits and the release commit. On r27's databases,
+`signoff run --release` reads SIGNOFF PASS at both levels, and the
+hand-off views of the release commit pass their checks
+(`runs/r29_release.rst`). A second clean build (r28) repeated r27's top
+databases through the detailed route.
 
 ## Targets and results
 
 Timing is at SS (0.63 V, 100 C) with 30 ps setup and 8 ps hold
 uncertainty and 5% derates. Paths through an SRAM rest on its typical-only
-view with a 10% derate and are estimates. r26's ECO stages and sign-off
-ran at c81f420 on r24's databases up to the route; r25 ran at c854223,
-1575bfe and f7a24bc; r24 at commits 508895c to 3c6abf4 in one clone; r16
-at 7cce67e, r19 at 2316917.
+view with a 10% derate and are estimates. Every figure is from r27
+(e28ee25; the tile's databases are r23's, rebuilt byte for byte).
 
-| target | specification | measured | run |
-|---|---|---|---|
-| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS, 27 checks | r26 (r23's tile); r25, r24, r16, r19 |
-| sign-off, top | SIGNOFF PASS | SIGNOFF PASS, 29 checks | r26; r25 (r24: FAIL on one clock net's slew, 337 ps at FF) |
-| routed top | setup and hold at SS and FF | setup +18.8 ps at SS, +132.9 ps at TT, +182.2 ps at FF; hold +25.0 ps at SS, +16.4 ps at TT, +5.6 ps at FF, both modes; 0 router violations | r26 |
-| routed tile | setup and hold at SS and FF | setup +63.1 ps at SS; hold +38.0 ps at SS, +25.8 ps at TT, +11.2 ps at FF; 0 router violations | r26 (r23's tile) |
-| flat timing | setup and hold across the hierarchy | setup +18.8 ps at SS; hold +25.1 ps at SS, +5.2 ps at FF, both modes | r26 (r25: -0.7 ps at FF) |
-| insertion delay | at most 595 ps | 585.4 ps at `u_spine_column_1.u_row_held` | r26 (r25 613.6 ps) |
-| skew | at most 100 ps | 78.4 ps flat (507.0 to 585.4 ps over 45,356 sinks) | r26 (r25 91.6 ps) |
-| port skew | 50 ps | 26.0 ps at most | r26 |
-| clock slew | 60 ps at TT | 44.5 ps at most at the register clock pins | r26 |
-| electrical | 320 ps slew | passes; worst clock net 195.6 ps at SS in the clock net ECO's reading | r26 (r24 337.0 ps) |
-| throughput | 32 pixels a cycle | `pixels_per_cycle` 32 | r26 |
-| drain | 256 cycles a packet | `drain_cycles` 256 | r26 |
-| size | about 224,000 cells | 319,214 (8 x 34,057 + 46,758) | r26 |
-| outline, goal | tile 8,307 um2, top 147,830 um2 | tile 8,306.6 um2 (goal passes); top 146,483 um2 (604.15 x 242.46 um) | r26 |
-| pins | tile on one long edge; top by interface | tile 501 of 501 on the south edge; top 849 of 849 on their edges | r15 |
-| scan | chains of at most 700 flops | tile 8 chains of 572 to 573; top 14 plus 64 through the tiles | r26 |
-| reset | no control output unknown after reset | 12 of 12 outputs known | r26 (own check) |
-| state read to write-back | at most 60 cycles | 5 cycles at the tile pins | r26 (own check) |
-| IR drop | 0.5% in the tile, 2.5% at the top | top 1.99% (13.9 mV) with the bump feed points; tile passes | r26 |
-| power | from the workload | tile 17.7 mW; top 318.7 mW at TT, the tiles included | r26 |
+| target | specification | measured |
+|---|---|---|
+| sign-off, tile | SIGNOFF PASS | SIGNOFF PASS (26 passed; 27 under `--release`) |
+| sign-off, top | SIGNOFF PASS | SIGNOFF PASS (28 passed; 29 under `--release`) |
+| own checks | every one passes | 24 of 24 |
+| routed top | setup and hold at SS and FF | setup +18.8 ps at SS, +132.9 ps at TT, +182.2 ps at FF; hold +25.0 ps at SS, +16.4 ps at TT, +5.6 ps at FF, both modes; 0 router violations |
+| routed tile | setup and hold at SS and FF | setup +63.1 ps at SS; hold +38.0 ps at SS, +25.8 ps at TT, +11.2 ps at FF; 0 router violations |
+| flat timing | setup and hold across the hierarchy | setup +18.8 ps at SS; hold +5.2 ps at FF, both modes |
+| insertion delay | at most 595 ps | 585.4 ps at `u_spine_column_1.u_row_held` |
+| skew | at most 100 ps | 78.4 ps flat (507.0 to 585.4 ps over 45,356 sinks) |
+| port skew | 50 ps | top 26.0 ps, tile 12.2 ps |
+| clock slew | 60 ps at TT | top 44.5 ps, tile 23.8 ps at the register clock pins |
+| throughput | 32 pixels a cycle | `pixels_per_cycle` 32 |
+| drain | 256 cycles a packet | `drain_cycles` 256 |
+| size | about 224,000 cells | 319,214 (8 x 34,057 + 46,758) |
+| outline, goal | tile 8,307 um2, top 147,830 um2 | tile 8,306.6 um2; top 146,483 um2 (604.15 x 242.46 um) |
+| pins | tile on one long edge; top by interface | tile 501 of 501 on the south edge; top 849 of 849 on their edges |
+| scan | chains of at most 700 flops | tile 8 chains of 572 to 573; top 14 plus 64 through the tiles |
+| reset | no control output unknown after reset | 12 of 12 outputs known |
+| state read to write-back | at most 60 cycles | 5 cycles at the tile pins |
+| IR drop | 0.5% in the tile, 2.5% at the top | tile 0.37%; top 1.99% (13.9 mV) with the bump feed points |
+| power | from the workload | tile 17.7 mW; top 318.7 mW at TT, the tiles included |
 
 ## Status
 
-Closed in r26: flat insertion (585.4 ps; the tree ECO `5_2_tree` hangs
-late clock subtrees on earlier nets nearby, and the Vt ECO's skew swaps
-stop at 590 ps and speed the latest branch while it stands past it),
-flat hold at FF (+5.2 ps; the tile-launched hold margin now covers every
-path through a tile output, with top cells on it or not) and the tree
-repair's repeatability (the cell mirroring moved to the global-route
-stage's fresh session, b9f2b1d, which gives r24's global route byte for
-byte). Closed in r25: the top's electrical miss, flat skew and the ECO
-stages with routing; in r24: the top's setup, the Vt ECO stage's reading,
-the AXI4-Lite port strip and the skew plan from the build's own tree.
+Closed: every target above, in one clean build, and the hand-off views
+with their checks. The violation classes and their fixes are in
+`doc/closure.rst`.
 
-Open (figures and causes in `doc/closure.rst` and the run records):
+Open (figures and causes in `doc/closure.rst` and `doc/release.rst`):
 
-- Release 1.0: the top's `signoff run --release`, the hand-off views from
-  r27 and the release notes.
-- The tree ECO's plan reads the arrivals once: it does not follow what a
-  move does to the net it leaves, nor what a new load does to the
-  parent's other loads (r26: one branch 18 ps later, mended by the Vt
-  ECO's insertion swaps).
-- DR-9's 35 ps budget for the top's own sinks is not met; flat timing
-  meets every path through a tile pin (`doc/spec.rst`, Timing budgets).
+- DR-9's 35 ps budget for the top's own clock sinks is not met; flat
+  timing meets every path through a tile pin (`doc/spec.rst`, Timing
+  budgets).
 - 3,087 of 8,958 hold cells could go (`make top-hold-cells`, r24); no
-  ECO stage removes cells yet.
+  ECO stage removes cells.
 - The register files' Liberty power (5.5 mW each against 1.2 mW in the
   IR budget) was not analysed further.
-- Six mutants survive the sign-off's mutant check at the ports; own checks
-  (`check-clock-gates`, `check-reciprocal-sweep`) catch their changes.
-- The kit has no antenna rules, so the antenna checks of the route and
-  ECO stages cannot find a violation; `make check-eco-route-fails` shows
-  the ECO's three route refusals failing on bad inputs, the antenna one
-  under rules added in its own session.
-- Release 1.0 has not been cut.
+- The tree ECO's plan reads the arrivals once and does not bound what a
+  move does to the new parent's other loads.
+- The top's leaf buffers each drive two tile clock pins, which see 36 to
+  136 ps of transition at SS; flat timing meets every path, and the
+  tile's hand-off models are written for that range. Timed with those
+  models, the top reads hold +2.9 ps at FF (+5.6 ps in sign-off).
+- Six mutants survive the sign-off's mutant check at the ports; own
+  checks (`check-clock-gates`, `check-reciprocal-sweep`) catch their
+  changes.
+- The kit has no antenna rules, so the route and ECO stages' antenna
+  checks cannot find a violation; `make check-eco-route-fails` shows the
+  ECO's refusal under rules added in its own session.
 
 ## Testing
 
@@ -126,9 +116,10 @@ folder of its own. A stage is rebuilt when the content of its
 inputs changes; `md5sum -c build/pkx_*/stamps/*.md5` shows which. `make
 signoff` builds both levels to GDS, runs `signoff run --record` at both
 levels and every own check, and fails unless both levels read SIGNOFF
-PASS and every check passes. `make handoff` writes the integration views
-and `make check-handoff-top` compares the top's model with its routed
-timing. Reports: `make top-cell-classes`, `top-hold-cells`,
+PASS and every check passes. `make handoff` writes the integration views,
+`make check-handoff-top` compares the top's model with its routed timing
+and `make check-handoff-tile` times the routed top with the tile's
+models. Reports: `make top-cell-classes`, `top-hold-cells`,
 `spine-paths`. Each own check has a `-fails` target that shows it
 rejecting a bad input from `tests/cases/`.
 
