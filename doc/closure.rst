@@ -99,9 +99,9 @@ global route byte for byte.
 r27 (``runs/r27_clean_build.rst``) is the clean build: a clean clone at
 b9f2b1d, moved to e28ee25 during its global route with no stage input
 changed. Every database from the global route through ``6_final.odb`` is
-r26's byte for byte, and a second clean clone (r28) repeated r27 through
-the global route. Its ``make signoff`` reads SIGNOFF PASS at both
-levels and all 24 own checks pass, with r26's figures.
+r26's byte for byte, and a second clean clone (r28) repeated r27
+through ``6_final.odb``. r27's ``make signoff`` reads SIGNOFF PASS at
+both levels and all 24 own checks pass, with r26's figures.
 
 Design at sign-off
 ------------------
@@ -987,8 +987,7 @@ Open against the plan or with little margin:
 * The tree repair stage did not repeat (r24, r24b, r26's clean clone)
   until b9f2b1d moved the mirroring to the global-route stage's fresh
   session. Since then r27 and r28, two clean clones, built the same
-  databases through the detailed route (``5_route.odb`` 4e1a5c90376d in
-  both; r28's later stages in ``runs/r29_release.rst``). The tile's
+  databases through ``6_final.odb`` (``runs/r29_release.rst``). The tile's
   detailed route at 8 threads differed between r10 and r16 and repeated
   in r19 and r26.
 * The top's tree reaches the eight tile clock pins through leaf buffers

@@ -313,7 +313,7 @@ stage was not reached.
    * - r28 (in `r27 <r27_clean_build.rst>`_ and `r29 <r29_release.rst>`_)
      - e28ee25
      - top, W = 5
-     - second clean clone: every database the same as r27's through the detailed route (``5_route.odb``)
+     - second clean clone: every database the same as r27's through ``6_final.odb`` (SPEF and GDS differ in dates only)
      - -
      - -
      - -

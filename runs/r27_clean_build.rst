@@ -30,12 +30,12 @@ top 4_2_skew.odb    d4cc50c3bfb2   same                   same
 top 4_cts.odb       a2f201f4863b   2d12fbdda27b           same
 top 5_1_groute.odb  b3282120b25d   same                   same
 top 5_route.odb     4e1a5c90376d   same                   same
-top 5_2_eco.odb     87f905816474   same                   not run
-top 5_2_tree.odb    c42d914bf86a   same                   not run
-top 5_2_hold.odb    30ac3b9943bb   same                   not run
-top 5_2_vt.odb      aa9a4362b01a   same                   not run
-top 6_final.odb     afbc551ad8b3   same                   not run
-top 6_final.v, def  95e3d88ce45f,  same                   not run
+top 5_2_eco.odb     87f905816474   same                   same
+top 5_2_tree.odb    c42d914bf86a   same                   same
+top 5_2_hold.odb    30ac3b9943bb   same                   same
+top 5_2_vt.odb      aa9a4362b01a   same                   same
+top 6_final.odb     afbc551ad8b3   same                   same
+top 6_final.v, def  95e3d88ce45f,  same                   same
                     50d83a97968c
 ==================  =============  =====================  ======================
 
@@ -48,11 +48,15 @@ their ``*DATE`` line. The two top GDS files have the same size and
 differ in 1,098 bytes (the tile's in bytes near its end); they were not
 parsed to confirm that these bytes are the records' time stamps.
 
-r28 repeats r27 through the detailed route, the tree repair's database
-included. Its detailed route ran later, alone among the top's routes, in
-4,074 s at 8 threads (r27: 3,885 s) and gave r27's ``5_route.odb``
-(``runs/r29_release.rst``). Its ECO stages were still running when the
-release was cut.
+r28 repeats r27 in every database of the top, the tree repair's
+included, through ``6_final.odb``, ``6_final.v`` and ``6_final.def``. Its
+detailed route ran later, alone among the top's routes, in 4,074 s at 8
+threads (r27: 3,885 s), and its ECO stages, final stage and GDS followed
+in 11,945 s (``runs/r29_release.rst``). Its SPEF equals r27's but for the
+``*DATE`` line, and its GDS differs from r27's only in the BGNLIB record
+and the 182 BGNSTR records, which hold the library's and each
+structure's dates (a record-by-record comparison of the two streams,
+run once and not committed).
 
 Sign-off
 --------

@@ -129,6 +129,44 @@ Second build
 
 r28, the second clean clone at e28ee25, ran its detailed route at 8
 threads in 4,074 s beside the top's release run: ``5_route.odb`` is
-4e1a5c90376d, r27's. Its ECO stages were started after it, at 8 threads
-(``make top-gds``), and were still running when the release was cut; the
-r27 record's table gives what r28 has reached.
+4e1a5c90376d, r27's. ``make top-gds`` then ran its ECO stages, final
+stage and GDS at 8 threads in 11,945 s (``rc=0``), after the release
+was cut at 39af007, whose flow files are e28ee25's:
+
+==================  =============  =============  ======================
+file                r27            r28            stage seconds, r28
+==================  =============  =============  ======================
+top 5_route.odb     4e1a5c90376d   same           4,074
+top 5_2_eco.odb     87f905816474   same           3,320
+top 5_2_tree.odb    c42d914bf86a   same           3,865
+top 5_2_hold.odb    30ac3b9943bb   same           4,040
+top 5_2_vt.odb      aa9a4362b01a   same           428
+top 6_final.odb     afbc551ad8b3   same           255
+top 6_final.v       95e3d88ce45f   same
+top 6_final.def     50d83a97968c   same
+top 6_final.spef    0a88b36f2d91   284b359872bc   (``*DATE`` line only)
+top 6_final.gds     ddd4baeffbae   f3ecbc35e097   15 (dates only)
+==================  =============  =============  ======================
+
+The two GDS streams have the same 14,427,006 records and differ only in
+the BGNLIB record and 182 BGNSTR records, whose contents are the
+library's and the structures' dates (a record-by-record comparison run
+once and not committed). The second build of the top from one commit
+therefore repeats r27 byte for byte in every database.
+
+More DRC draws
+--------------
+
+Sign-off's DRC runs its deck on a sample of windows, and ``--seed`` draws
+others. On r27's databases, outside the release run:
+
+* ``signoff run signoff/pkx_tile.toml --only drc --seed N -j 3`` with N =
+  11, 12 and 13: PASS each, on 36 of the tile's 91 windows (530 to
+  617 s).
+* ``signoff run signoff/pkx_top.toml --only drc --seed 11 -j 4``: PASS on
+  305 of the top's 1,525 windows (3,864 s), 266,873 markers in the 18
+  rules that stock blocks break too.
+
+The draws overlap, so together they still leave windows unchecked. The M3
+corner-spacing marker that the router's checker reported in the tile
+(``runs/r27_clean_build.rst``) was not located in a drawn window.

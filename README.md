@@ -26,8 +26,8 @@ off: r27, a `make signoff` from a clean clone at b9f2b1d and e28ee25
 those commits and the release commit. On r27's databases,
 `signoff run --release` reads SIGNOFF PASS at both levels, and the
 hand-off views of the release commit pass their checks
-(`runs/r29_release.rst`). A second clean build (r28) repeated r27's top
-databases through the detailed route.
+(`runs/r29_release.rst`). A second clean build of the top (r28) repeated
+every r27 database byte for byte through `6_final.odb`.
 
 ## Targets and results
 
@@ -96,8 +96,8 @@ The test command, which CI runs through `.ci/run`, is:
 It runs `signoff run --only lock,design,bench,mutants,coverage` at both
 levels beside the tile's flow through detailed placement and its floorplan
 check, then the four-state reset simulation with its bad case and
-`signoff run --early` at both levels. On a clean clone it took 797 s at
-407d171, 829 s at c854223 beside the top's ECO stage, 676 s at f6d918c
+`signoff run --early` at both levels. On a clean clone it took 836 s at
+39af007 (v1.0) beside the top's ECO stages, 797 s at 407d171, 829 s at c854223 beside the top's ECO stage, 676 s at f6d918c
 and 1,596 s at b9f2b1d at the lowest priority beside the top's sign-off
 (15 cores).
 
