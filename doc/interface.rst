@@ -58,7 +58,9 @@ port                dir  width  description
 Each 32-bit result is ``{POSITION[15:0], AMP[7:0], WIDTH[7:0]}``, and zero
 means that the column has no survivor. The stream follows AXI4-Stream: once
 ``tvalid`` is high, it and the beat stay unchanged until ``tready`` is high.
-The consumer shares ``rst_n``.
+The consumer shares ``rst_n``. When a profile has a packet, ``tvalid``
+rises with its first beat no later than at the 31st ``clk`` edge after the
+edge that takes the beat ending the profile.
 
 Register port (``s_axil_aclk``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -72,10 +74,14 @@ prefix. ``awprot`` and ``arprot`` are ignored, and so are address bits 1 and
 0.
 
 * A write is taken when both its address and its data are valid.
-  ``awready`` and ``wready`` rise together for one cycle, and ``bvalid``
-  follows and stays high until ``bready``. One write is handled at a time.
+  ``awready`` and ``wready`` rise together for one cycle, in the cycle after
+  the edge that samples both valid signals with no write response pending.
+  ``bvalid`` rises in the cycle after the write is taken and stays high
+  until ``bready``. One write is handled at a time.
 * A read is taken when ``arvalid`` is high and no read response is pending.
-  ``rvalid`` follows and stays high until ``rready``.
+  ``arready`` rises in the cycle after the edge that samples ``arvalid``
+  with no read response pending, and ``rvalid`` in the cycle after the read
+  is taken, high until ``rready``.
 * The read and write channels work independently. A read whose address is
   taken after a write's ``bvalid`` has risen sees that write. For a read
   and a write of one register that overlap otherwise, the order is free.
@@ -127,8 +133,10 @@ LIMITS takes ``wstrb`` byte by byte. STATUS clears the bits written as 1 in
 byte 0 when ``wstrb[0]`` is set. The counters are 16 bits, wrap at 65,536
 and read zero in bits 31 to 16. STATUS and the counters are in the core
 domain: ``rst_n`` clears them, and a read during core reset returns zero.
-LIMITS is in the register domain, and ``s_axil_aresetn`` returns it to its
-reset value.
+A read taken three or more ``clk`` cycles after the edge that takes a beat
+sees in STATUS and the counters the protocol errors and the profile end that
+the beat causes, and four or more cycles after it the drop. LIMITS is in the
+register domain, and ``s_axil_aresetn`` returns it to its reset value.
 
 Where requests meet
 -------------------
@@ -136,47 +144,65 @@ Where requests meet
 ===================================  ==========================================
 case                                 outcome
 ===================================  ==========================================
-drain and lanes on a state read      The lanes always win. The drain reads in
-port                                 the cycles left free, and a beat whose
-                                     read loses to a lane read or comes after
-                                     any later profile's first write of its
-                                     group is sent as zeros with ``tuser``.
+drain and lanes on a state read      The lanes always win. The drain reads each
+port                                 result beat in the cycles left free, at
+                                     least four cycles and at most seven beats
+                                     before the beat is transferred. A pixel
+                                     beat of group g in row W-1 or later of a
+                                     profile writes the state of g at the 22nd
+                                     ``clk`` edge after the edge that takes it.
+                                     A result beat whose read loses to a lane
+                                     read, or is at or after any later
+                                     profile's first write of its group, is
+                                     sent as zeros with ``tuser``.
+                                     STATUS.OVERRUN and OVERRUNS count a lost
+                                     or late read when it returns, which can be
+                                     up to seven beats before that beat is
+                                     transferred. An errored profile's packet
+                                     also counts in OVERRUNS when one of its
+                                     reads is lost or late.
 LIMITS write and a profile's first   The profile uses the whole old or the
 center row                           whole new value, never a mix. A write
                                      whose ``bvalid`` rises before beat 0 of
                                      row W-1 is accepted applies to the
-                                     profile. One whose ``bvalid`` rises 64
-                                     or more cycles after it applies to the
-                                     next profile. In between the order is
-                                     free.
+                                     profile. One whose ``bvalid`` rises 64 or
+                                     more cycles after it applies to the next
+                                     profile. In between the order is free. A
+                                     register reset counts here as a write of
+                                     the reset value whose ``bvalid`` rises at
+                                     the first ``s_axil_aclk`` edge that
+                                     samples ``s_axil_aresetn`` low.
 write-one-to-clear and a new event   The event wins: the bit stays set.
 in the same core cycle
-profile end while a packet is        The profile is dropped (DROP, DROPS).
-pending                              It is sent if its ``pix_eop`` is
-                                     accepted after the pending packet's last
-                                     beat, and dropped if it comes 16 or more
-                                     cycles before that beat. In between the
-                                     order is free.
+profile end while a packet is        The profile is dropped (DROP, DROPS). It
+pending                              is sent if its ``pix_eop`` is accepted
+                                     after the pending packet's last beat, and
+                                     dropped if it comes 16 or more cycles
+                                     before that beat. In between the order is
+                                     free.
 ``pix_sop`` inside an open profile   The open profile ends errored; the beat
                                      starts the next profile.
 ``rst_n`` during a packet            The packet ends without ``tlast``;
-                                     ``tvalid`` is low from the second cycle
-                                     of the reset.
+                                     ``m_axis_tvalid`` is low from the cycle
+                                     after the first ``clk`` edge that samples
+                                     ``rst_n`` low.
 ``rst_n`` during a profile           The profile is abandoned with no packet.
-                                     After release the input is ignored up
-                                     to the next ``pix_sop``.
+                                     After release the input is ignored up to
+                                     the next ``pix_sop``.
 ``s_axil_aresetn`` during a          The ready and valid outputs are low from
-transfer                             the second ``s_axil_aclk`` cycle of the
-                                     reset. The transfer is abandoned with no
-                                     response. A write whose data was taken
-                                     has taken effect, except that LIMITS
-                                     then returns to its reset value. A
-                                     write-one-to-clear taken in the last
-                                     cycle before the reset may or may not
-                                     be applied.
-first cycle after a reset            Each port accepts a transfer in the first
-                                     cycle in which its reset is sampled
-                                     high.
+transfer                             the cycle after the first ``s_axil_aclk``
+                                     edge that samples ``s_axil_aresetn`` low.
+                                     The transfer is abandoned with no
+                                     response. A write taken at or before that
+                                     edge has taken effect, a
+                                     write-one-to-clear included, except that
+                                     LIMITS then returns to its reset value.
+first cycle after a reset            A pixel beat presented at the first
+                                     ``clk`` edge that samples ``rst_n`` high
+                                     is taken. An AXI4-Lite request presented
+                                     at the first ``s_axil_aclk`` edge that
+                                     samples ``s_axil_aresetn`` high is taken
+                                     with its usual latency.
 ===================================  ==========================================
 
 Tile ports

@@ -172,21 +172,28 @@ these happen, and each event counts once in the ERRORS counter and sets
 * a beat with ``pix_sor`` before beat 64 of a row (short row), or a 65th
   beat without ``pix_sor`` (long row). A long row counts once, and its
   beats are dropped up to the next ``pix_sor``;
-* a first beat of a profile without ``pix_sor``;
-* ``pix_eop`` on a beat other than the 64th of its row;
-* a 1,025th row (its beats are dropped up to ``pix_eop``);
-* ``pix_sop`` inside an open profile, which ends that profile as errored
-  and starts the next one with the same beat. When that beat also carries
-  ``pix_eop``, it ends both profiles in order, and ERRORS can rise by more
-  than one on one beat.
+* a first beat of a profile without ``pix_sor``. It still starts row 0, so
+  a ``pix_sor`` on the next beat also counts as a short row;
+* ``pix_eop`` on a beat other than the 64th of its row. ``pix_eop`` ends the
+  profile on any beat, a dropped one included. On a beat dropped after a
+  long row it also counts as a misplaced ``pix_eop``. Past row 1,024 it
+  counts no further error;
+* a 1,025th row (its beats are dropped up to ``pix_eop``). Every
+  ``pix_sor`` of an open profile starts a row that counts toward the 1,024,
+  a short row included;
+* ``pix_sop`` inside an open profile, which counts one error, also in
+  mid-row, ends that profile as errored and starts the next one with the
+  same beat. When that beat also carries ``pix_eop``, it ends both profiles
+  in order, and ERRORS can rise by more than one on one beat.
 
 A profile that ends by ``pix_sop`` counts in PROFILES like one that ends by
-``pix_eop``. Beats outside an open profile are dropped. After ``pix_eop`` such a beat is
-an error; after a core reset the input is ignored silently up to the next
-``pix_sop``, so that a reset released in mid-profile never makes a later row
-row 0. An errored profile still produces its packet when a descriptor is
-free. Every beat of that packet carries ``m_axis_tuser``, and its data is
-not specified.
+``pix_eop``. Beats outside an open profile are dropped. After ``pix_eop``
+each beat outside a profile counts one error, whatever other markers it
+carries, up to a beat with ``pix_sop``, which starts the next profile. After
+a core reset the input is ignored silently up to the next ``pix_sop``, so
+that a reset released in mid-profile never makes a later row row 0. An
+errored profile still produces its packet when a descriptor is free. Every
+beat of that packet carries ``m_axis_tuser``, and its data is not specified.
 
 Each profile carries a tag bit that toggles at every ``pix_sop``. The tag
 travels with every window and comes back with every state write.
@@ -202,14 +209,13 @@ short) reads as zeros.
 
 * With ``m_axis_tready`` held high the packet takes exactly 256 cycles from
   its first beat to its last.
-* The lanes own the state read port, and the drain reads in the cycles that
-  the lanes leave free. A drain read of group ``g`` is valid only before the
-  first write to ``g`` by any later profile, dropped ones included. A beat whose read comes too late is
-  sent as zeros with ``m_axis_tuser`` set, and ``STATUS.OVERRUN`` is set and
-  OVERRUNS counts the packet once. When the next profile follows with no
-  gap, the drain tolerates 55 cycles of ``m_axis_tready`` low at the start
-  of a packet at W = 5 (a 56-cycle stall loses one beat), and about 190 at
-  W = 7.
+* The lanes own the state read port, and the drain reads in the cycles
+  that the lanes leave free. A beat whose read is lost or late is sent as
+  zeros with ``m_axis_tuser``, and OVERRUNS counts the packet once; the
+  interface notes ("Where requests meet") give when a read is late. When the
+  next profile follows with no gap, the drain tolerates 55 cycles of
+  ``m_axis_tready`` low at the start of a packet at W = 5 (a 56-cycle stall
+  loses one beat), and about 190 at W = 7.
 * At most one packet is pending. A profile that ends while the previous
   packet's descriptor is still held gets no packet; ``STATUS.DROP`` is set
   and DROPS counts it.
@@ -321,9 +327,9 @@ reset                effect
                      LIMITS and the AXI4-Lite port are untouched.
 ``s_axil_aresetn``   ``s_axil_awready``, ``wready``, ``arready``,
 alone                ``bvalid`` and ``rvalid`` are low, and LIMITS returns
-                     to its reset value. A pending write-one-to-clear is
-                     dropped. The core keeps the shadow copy of the running
-                     profile, and the next profile copies the reset value.
+                     to its reset value. The core keeps the shadow copy of
+                     the running profile; which profile first copies the
+                     reset value is given in the interface notes.
 both                 Both of the above.
 ===================  ====================================================
 
@@ -334,10 +340,9 @@ the tile, so the deepest control register is in reset from the third edge
 of the pulse. Sixteen cycles leave that register more than ten edges in
 reset, enough to clear every valid bit and the drain's handshake.
 
-Each port accepts a transfer in the first cycle after its reset is sampled
-high. The port-facing valid registers take the port reset directly, and
-every deeper register is released no later than the first accepted beat
-reaches it.
+The first transfer after a reset is given in the interface notes. The
+port-facing valid registers take the port reset directly, and every deeper
+register is released no later than the first accepted beat reaches it.
 
 Clock gating and scan
 ---------------------
@@ -530,8 +535,8 @@ earlier without a new tree, so a skew plan makes the early branches later:
 after the tree and before its timing repair, chains of BUFx2 delay cells
 go in front of the branches whose earliest sink comes more than 85 ps
 before the latest, each as long as that branch's latest sink allows. The
-plan is made from the routed tree of an earlier run and committed
-(``flow/pkx_top/skew_plan.tsv``); the runs in ``runs/`` give its effect.
+stage plans the chains from its own tree, read at placement parasitics
+(``flow/pkx_top/clock_balance.py``).
 
 Routing moves the branches again (r17: up to 12 ps against the plan; r18:
 two clock nets detoured by the detailed router, one SRAM clock pin 50 ps
