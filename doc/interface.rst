@@ -154,7 +154,12 @@ port                                 result beat in the cycles left free, at
                                      A result beat whose read loses to a lane
                                      read, or is at or after any later
                                      profile's first write of its group, is
-                                     sent as zeros with ``tuser``.
+                                     sent as zeros with ``tuser``. A beat of a
+                                     group that no window of the profile wrote
+                                     is sent as zeros without ``tuser``, or
+                                     with ``tuser`` when the profile is
+                                     errored, and its read is never lost or
+                                     late.
                                      STATUS.OVERRUN and OVERRUNS count a lost
                                      or late read when it returns, which can be
                                      up to seven beats before that beat is
