@@ -1314,6 +1314,17 @@ module pkx_top_tb;
     release_and_check("a new event after the clears");
     write_check(STATUS, 32'hFFFFFFFF, 4'hF, OKAY);
     check_registers("clearing every STATUS bit");
+
+    // CORE RESET WITH EVERY COUNTER ABOVE ZERO
+    // rst_n clears STATUS and the counters (interface notes, "Registers").
+    // The counters are zero at power-on as well, so only a reset that meets
+    // counts already taken shows that it clears them.
+    if (expected_profiles == 0 || expected_errors == 0 || expected_drops == 0 || expected_overruns == 0)
+      fail($sformatf("a counter is zero before the core reset: PROFILES %0d ERRORS %0d DROPS %0d OVERRUNS %0d",
+                     expected_profiles, expected_errors, expected_drops, expected_overruns));
+    core_reset(16);
+    wait_cycles(4);
+    check_registers("a core reset with every counter above zero");
   endtask
 
   // RUN: PEAKS
